@@ -219,9 +219,9 @@ that every row of the source core's band is final.
 ----------------
 
 The last luma row L of a request is 4 * (``req_y`` + ``req_h``) + 3 for
-luma and 8 * (``req_y`` + ``req_h``) + 7 for chroma. With the entry (``req_core``,
-``req_pic``) and the deblocking delay D (register DELAY), the request is
-released when all of the following hold:
+luma and 8 * (``req_y`` + ``req_h``) + 7 for chroma. With the entry
+(``req_core``, ``req_pic``) and the deblocking delay D (register DELAY), the
+request is released when all of the following hold:
 
 - the entry is valid and its generation equals ``req_gen``,
 - the row is 8191, or row >= L + 1 + D, compared without wrapping.
@@ -424,7 +424,10 @@ core stops accepting requests (``req_ready`` = 0), waits until every
 accepted request has had all its read addresses computed, loads its shadow
 copies from the holding copy and marks them valid, and then acknowledges.
 Requests accepted before the commit therefore use the old values, and
-requests accepted after it use the new ones.
+requests accepted after it use the new ones. If the synchronized request
+falls before the core has loaded, which only a ring reset can cause, the
+core leaves the wait without loading and raises ``req_ready`` again when its
+shadow copies are valid.
 
 A commit that arrives while a handshake is in progress is kept pending,
 and one pending commit is held at most. When the handshake has completed, a
@@ -444,25 +447,36 @@ The holding copy is not reset by either reset.
 cycle after the first edge that samples it low, ``req_ready``,
 ``axi_arvalid``, ``axi_rready`` and ``win_valid`` are 0. They stay 0 until
 the block is out of reset, which is at the third rising edge after the
-first edge that samples ``core_rst_n`` high. The block then starts with an
+first edge that samples ``core_rst_n`` high. This holds for a low pulse of
+any length, one edge included. The block then starts with an
 empty request queue, no read outstanding, an empty window buffer, a
 watermark table with no valid entry and no valid configuration, so
 ``req_ready`` stays 0 until a commit completes. Watermark broadcasts before
 the block is out of reset are lost.
 
-A core reset alone leaves the ring side unchanged. A commit handshake that
-was in progress completes after the reset, and its values are loaded.
+A core reset alone leaves the ring side unchanged. Every core reset must be
+followed by a commit. A handshake that is still waiting for the core's
+acknowledge when the core leaves reset loads the holding copy and serves as
+that commit. One that completed before or during the reset loads nothing
+after it, even though STATUS then reads 0.
 
 6.2 Ring reset
 --------------
 
-``ring_rst_n`` is sampled at every rising edge of ``ring_clk``. While it is
-sampled low, and at the first edge that samples it high, the node drops
-incoming bytes and drives ``ring_out_vld`` to 0. The first byte is taken at
-the second edge that samples ``ring_rst_n`` high. A ring reset clears the
-registers, the byte count and the handshake state on the ring side.
+``ring_rst_n`` is sampled into a register at every rising edge of
+``ring_clk``, and the node is in reset at every edge where that register
+holds 0. A byte that arrives at the first edge that samples ``ring_rst_n``
+low is still taken. From the second such edge through the first edge that
+samples ``ring_rst_n`` high, the node drops incoming bytes, and
+``ring_out_vld`` is 0 from the cycle after the second edge. The first byte
+is taken at the second edge that samples ``ring_rst_n`` high. A ring reset
+clears the registers, the byte count and the handshake state on the ring
+side.
 
-A ring reset alone leaves the core's configuration and traffic unchanged. A
+``ring_rst_n`` resets every node of the ring and the ring master together,
+so a packet cut by the reset is dropped and the master starts again with a
+header byte. A ring reset alone leaves the core's configuration and traffic
+unchanged. A
 commit handshake that was in progress either completes with the holding
 copy's values or is dropped before the core loads anything. The core never
 loads values written after the commit. This holds when ``core_clk`` runs at

@@ -1,0 +1,225 @@
+..
+   ============================================================================
+   verification.rst  Recifo-RFD verification plan
+   ============================================================================
+
+============================
+Recifo-RFD Verification Plan
+============================
+
+Recifo-RFD is verified against the Recifo-RFD Interface Specification by a
+self-checking top-level testbench, ``rfd_tb``, that predicts the read
+addresses and windows from a reference model. The testbench is written
+from the specifications, independently of the RTL. Two Murphi models check
+the fetch ordering and the decompression pipeline before their RTL is
+written. Sign-off then checks the testbench on the RTL and the netlists,
+with coverage and mutants, and project scripts check the targets
+that sign-off does not measure. Every item below is planned, and none has
+run yet.
+
+1. Reference model
+==================
+
+The reference model is written in SystemVerilog, before the RTL. It holds
+the following parts.
+
+- A tile encoder that writes the format of the Interface Specification,
+  section 4, from 16x4 sample blocks, for stimulus. It can also write tiles
+  with format errors.
+- A decoder that follows sections 4.2 to 4.6 bit for bit, bad tiles
+  included.
+- The release rule of section 3.2 and the request expansion of section 2.1.
+- The tile address of section 2.3.
+
+2. Protocol models
+==================
+
+The fetch tracker's ordering and the dispatch, lane, register-file and
+aligner pipeline are model-checked in Murphi before their RTL is written,
+each at the smallest size at which requests collide. The models are run by
+``make model``, outside CI, with C compiled at -O2 and -mcx16. Idle fields
+are left undefined to keep the state count down, and a model that runs past
+five minutes is cut down, with what it leaves out recorded here. What the
+models find, and what had to be decided to write them, goes into the
+Recifo-RFD Design Specification, and each counterexample becomes a
+testbench test. The following table gives the two models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Model
+     - Scope
+     - Checks
+   * - AXI messages
+     - AR issue with IDs and slots, R returns in any order, RRESP errors
+       and a core reset that is also the port's ARESETn. A message that a
+       state does not expect is an error.
+     - Ownership: one read per ID and one tile per slot. Data: a return
+       lands in its slot with its error flag. Order: release to
+       dispatch in sequence order. Deadlock: each issued read is returned
+       and released.
+   * - Pipeline
+     - Dispatch, lanes, register file, aligner and output buffer, cycle by
+       cycle, with the entry map, the credit counter and lane occupancy.
+       The only stall is the one at dispatch, and ``win_ready`` is free.
+     - Ownership: no entry overwritten before it is read, and credits equal
+       to free buffer space. Data: each window reads the entries of its tiles.
+       Order: windows leave in sequence. Deadlock: no credit or slot is
+       lost.
+
+3. Testbench
+============
+
+3.1 Structure
+-------------
+
+The testbench contains the following parts around the block.
+
+- An AXI memory with random latency, returns in any order, and SLVERR and
+  DECERR injection. It checks that IDs are unique among at most 64
+  outstanding reads, that the constant AR fields hold, and that addresses
+  follow the model's order.
+- An MC with random requests and a random ``win_ready``, which holds each
+  request stable until it is accepted and compares each window with the
+  model.
+- A watermark driver for the four cores that follows the rotation rule of
+  section 3.3, changes generations and sends 8191 at the end of a band.
+- A ring driver that writes and reads registers, sends commits and polls
+  STATUS.
+
+The testbench has at most twelve runs, which take under 40 seconds together,
+and a watchdog. A run passes when its last line is BENCH PASS. It builds and
+runs both in the simulator and in Verilator, which sign-off uses. It
+overrides no parameter, so ``LANES`` comes from the RTL package.
+
+3.2 Runs
+--------
+
+Each reset is tested alone, in mid-traffic, with an access in the first
+cycle after it ends. The following table gives the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 26
+
+   * - Run
+     - Stimulus and checks
+     - Review cases
+   * - ``workload``
+     - Sustained traffic with no AXI or MC stalls, over the range of
+       widths and quantizers, flat tiles at 0 and 1023 included. Prints
+       ``FIGURE tiles_per_kcycle N`` over the steady-state window and
+       ``FIGURE lanes N``. Gives the activity for power.
+     - DR-10
+   * - ``stalls``
+     - Long random ``win_ready`` and ``axi_arready`` stalls, so that the
+       output buffer fills and all 128 slots are taken.
+     - DR-1
+   * - ``axi_errors``
+     - SLVERR and DECERR returns, and tiles with LEN below 10 or past
+       nibble 64. Each window that uses such a tile has ``win_err`` = 1,
+       and traffic continues.
+     - None
+   * - ``watermark``
+     - Watermarks from 0 to the delay, the last rows of a band and of a
+       picture, slot reuse with a stale value standing, and the release
+       bounds of section 3.3.
+     - DR-2, DR-3, DR-4
+   * - ``core_reset``
+     - ``core_rst_n`` alone in mid-traffic with reads outstanding, and a
+       request in the first cycle after reset. Checks the outputs during
+       reset, that requests wait for the next commit, and that the table is
+       rebuilt by the rotation.
+     - DR-5, DR-6, DR-7
+   * - ``ring_reset``
+     - ``ring_rst_n`` alone in mid-traffic and during a commit, and a ring
+       byte in the first cycle after reset. Traffic continues unchanged.
+     - DR-7
+   * - ``commit``
+     - Commits in mid-traffic, a commit during a handshake, and a commit
+       while ``core_rst_n`` is held, followed by ring writes. Checks that
+       each request uses the values committed before it was accepted.
+     - DR-11, DR-12
+
+The throughput goal is ``LANES``/4 tiles per cycle within 5 %, that is
+``tiles_per_kcycle`` x 0.4 / ``LANES`` of at least 95 (950 at four lanes).
+
+4. Assertions
+=============
+
+The following table gives the assertions and where they are placed.
+
+=================================================== ==========================
+Assertion                                           Placed in
+=================================================== ==========================
+One parse per cycle in each lane                    Lane
+Register-file write readable in the next cycle      Register file
+Tile-buffer read to last sub-block within 13 cycles Lane
+No register-file entry overwritten before its read  Register file
+At most 64 outstanding reads, with unique IDs       Testbench AXI memory
+No request released early                           Testbench
+=================================================== ==========================
+
+5. Sign-off
+===========
+
+Sign-off runs the testbench on the RTL in CI on every landing, with mutants
+from the first landing whose testbench passes and coverage from RTL freeze
+on. The following table gives its functional checks and their bars.
+
+=============== ============================================================
+Check           Bar
+=============== ============================================================
+Netlists        Each run passes on the synthesized and the final netlist,
+                from three random start states and from all ones
+Coverage        90 % of RTL lines and of branches over all runs
+Mutants         26 of 30 over all modules, and 14 of 20 in control logic
+Equivalence     The last netlist of each CI flow is proved equal to the RTL
+=============== ============================================================
+
+A surviving mutant is answered with a better test.
+
+6. Project scripts
+==================
+
+The following scripts cover what sign-off does not measure. Each is seen to
+fail once on a bad input, and a script that cannot run fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Script
+     - Check
+     - Runs
+   * - Scan shift simulation
+     - Shifts a pattern through each of the 17 chains of the final netlist
+       in the shift mode and expects it back after as many cycles as the
+       chain has flops, complemented when that number is odd.
+     - ``make signoff``
+   * - Four-state reset simulation
+     - Starts from an unknown state, applies both resets, and fails if any
+       control output is unknown after reset.
+     - ``make signoff``
+   * - Chain check
+     - Every flop is on a chain, no chain mixes clocks, chains 0 to 15
+       differ by at most one flop, and chain 16 holds the ``ring_clk``
+       flops.
+     - ``make signoff``
+   * - Floorplan check
+     - Holds the placed design and the flow's settings to the floorplan and
+       scan targets: utilization, keep-outs and channels, pin sides and
+       order, macro orientation, chains and routing layers.
+     - CI
+   * - Vt share
+     - SLVT cells at most 28 % of all cells in the final netlist.
+     - ``make signoff``
+   * - Register-file report
+     - Area, SLVT count and worst slack of the register file, on its read
+       paths and its write paths separately.
+     - ``make signoff``
+
+The block is one flat level, so no flat timing across a hierarchy is
+needed. A check that misses stands on the pending list with its figure
+until it passes.
