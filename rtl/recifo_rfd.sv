@@ -402,6 +402,10 @@ module recifo_rfd
   assign axi_rready  = rready_reg & ~core_port_hold;
   assign win_valid   = win_valid_reg & ~core_port_hold;
 
+  // Scan inputs join the chains after synthesis, and every read is one beat
+  logic unused_inputs;
+  assign unused_inputs = ^{scan_in, axi_rlast};
+
   assign axi_arlen   = 8'd0;
   assign axi_arsize  = 3'd5;
   assign axi_arburst = 2'd1;

@@ -5,7 +5,7 @@
 package rfd_pkg;
 
   // Sizing
-  localparam int LANES = 4;
+  localparam int LANES = 3;
 
   // Tile buffer and read tracking
   localparam int SLOTS      = 128;

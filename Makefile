@@ -1,0 +1,70 @@
+# ============================================================================
+# Makefile  Build, verification and layout of the rfd block
+# ============================================================================
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/flow.mk
+
+SIGNOFF     ?= signoff
+SIGNOFF_CFG  = signoff/rfd.toml
+SIGNOFF_OUT  = build/signoff
+PLACED_DEF   = $(FLOW_RESULTS)/3_place.def
+FLOORPLAN_DEF = $(FLOW_RESULTS)/2_1_floorplan.def
+
+.PHONY: help lint model-test bench early checks ci signoff
+
+help:
+	@echo "make lint         RTL lint"
+	@echo "make model-test   reference model self-test"
+	@echo "make bench        sign-off lock, design and testbench checks"
+	@echo "make synth        synthesis"
+	@echo "make place        floorplan and placement"
+	@echo "make route        clock tree and routing"
+	@echo "make checks       floorplan, scan, Vt and register-file reports"
+	@echo "make early        sign-off constraint check on the placed layout"
+	@echo "make ci           everything that CI runs"
+	@echo "make signoff      whole sign-off run"
+
+# ----------------------------------------------------------------------------
+# RTL
+# ----------------------------------------------------------------------------
+
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module recifo_rfd $(RTL_FILES) tb/models/*.sv
+
+# ----------------------------------------------------------------------------
+# Verification
+# ----------------------------------------------------------------------------
+
+model-test:
+	mkdir -p build/model-test
+	verilator --binary --timing -j 4 -Wno-fatal --Mdir build/model-test/obj --top-module rfd_model_test \
+	  model/rfd_model_pkg.sv tests/model/rfd_model_test.sv > build/model-test/build.log 2>&1 \
+	  || (tail -20 build/model-test/build.log; exit 1)
+	build/model-test/obj/Vrfd_model_test
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+# ----------------------------------------------------------------------------
+# Layout checks
+# ----------------------------------------------------------------------------
+
+early: place
+	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+checks: place
+	RFD_FLOORPLAN_DEF=$(FLOORPLAN_DEF) RFD_PLACED_DEF=$(PLACED_DEF) \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Continuous integration and sign-off
+# ----------------------------------------------------------------------------
+
+ci: lint model-test bench early checks
+
+signoff: finish
+	$(SIGNOFF) run $(SIGNOFF_CFG) --out $(SIGNOFF_OUT)/rfd

@@ -1,0 +1,109 @@
+{
+  "top": "recifo_rfd",
+  "files": [
+    "rtl/rfd_pkg.sv",
+    "rtl/recifo_rfd.sv",
+    "rtl/rfd_align.sv",
+    "rtl/rfd_cfg.sv",
+    "rtl/rfd_cfg_core.sv",
+    "rtl/rfd_cfg_ring.sv",
+    "rtl/rfd_disp.sv",
+    "rtl/rfd_fetch.sv",
+    "rtl/rfd_gate.sv",
+    "rtl/rfd_icg.sv",
+    "rtl/rfd_lane.sv",
+    "rtl/rfd_lane_dequant.sv",
+    "rtl/rfd_lane_idct.sv",
+    "rtl/rfd_lane_parse.sv",
+    "rtl/rfd_lane_unpack.sv",
+    "rtl/rfd_obuf.sv",
+    "rtl/rfd_ram_128x64.sv",
+    "rtl/rfd_ram_64x64.sv",
+    "rtl/rfd_reset.sv",
+    "rtl/rfd_sbrf.sv",
+    "rtl/rfd_sync.sv",
+    "rtl/rfd_tbuf.sv",
+    "rtl/rfd_wm.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.678,
+      "target_ns": 0.678
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "rfd_tb",
+    "files": [
+      "model/rfd_model_pkg.sv",
+      "tb/models/fakeregfile_128x64.sv",
+      "tb/models/fakeregfile_64x64.sv",
+      "tb/rfd_tb_support.sv",
+      "tb/rfd_tb.sv",
+      "tb/rfd_tb_axi_memory.sv",
+      "tb/rfd_tb_mc.sv",
+      "tb/rfd_tb_port_checker.sv",
+      "tb/rfd_tb_ring_driver.sv",
+      "tb/rfd_tb_watermark_driver.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=basic",
+      "+test=stalls",
+      "+test=errors",
+      "+test=gate",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=config",
+      "+test=mixed",
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rfd_model_pkg.sv",
+  "macros": [
+    {
+      "name": "fakeregfile_64x64",
+      "model": "tb/models/fakeregfile_64x64.sv"
+    },
+    {
+      "name": "fakeregfile_128x64",
+      "model": "tb/models/fakeregfile_128x64.sv"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/rfd_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "period_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
