@@ -1,0 +1,109 @@
+# ============================================================================
+# checks.mk  Scan shift, four-state reset and equivalence checks
+# ============================================================================
+#
+# Needs tools/tools.mk and flow/flow.mk.
+
+CHECKS_DIR    ?= build/checks
+CHECK_THREADS ?= 4
+EQCHECK_WALL  ?= 1800
+
+# The last layout stage that the flow has written
+LAYOUT_DEF ?= $(firstword $(wildcard $(addprefix $(FLOW_RESULTS)/,6_final.def 5_route.def 4_cts.def 3_place.def)))
+
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBS     = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+                  $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+MACRO_LIBS    = $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
+MACRO_MODELS  = tb/models/fakeregfile_64x64.sv tb/models/fakeregfile_128x64.sv
+GATE_MODEL    = tb/models/ICGx1_ASAP7_75t_L.sv
+
+LAYOUT_DIR       = $(CHECKS_DIR)/layout
+LAYOUT_NETLIST   = $(LAYOUT_DIR)/recifo_rfd_scan.v
+FUNCTION_NETLIST = $(LAYOUT_DIR)/recifo_rfd_function.v
+CELL_MODELS      = $(LAYOUT_DIR)/cells.v
+
+.PHONY: xsim scan-sim eqcheck eqcheck-synth eqcheck-layout layout-netlist
+
+# ----------------------------------------------------------------------------
+# Four-state reset simulation of the RTL
+# ----------------------------------------------------------------------------
+
+xsim:
+	mkdir -p $(CHECKS_DIR)/xprop
+	$(POPPY) sim $(RTL_FILES) $(GATE_MODEL) $(MACRO_MODELS) tests/xprop/rfd_xprop_tb.sv \
+	  --top rfd_xprop_tb --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+	  > $(CHECKS_DIR)/xprop/xsim.log 2>&1 || (tail -20 $(CHECKS_DIR)/xprop/xsim.log; exit 1)
+	tail -1 $(CHECKS_DIR)/xprop/xsim.log | grep "XPROP PASS" || (tail -20 $(CHECKS_DIR)/xprop/xsim.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Netlist of the last layout stage
+# ----------------------------------------------------------------------------
+
+# Written again on every call, so that a check never reads a stale netlist
+layout-netlist:
+	@test -n "$(LAYOUT_DEF)" || (echo "no placed or routed DEF in $(FLOW_RESULTS)"; exit 1)
+	rm -rf $(LAYOUT_DIR)
+	mkdir -p $(LAYOUT_DIR)
+	RFD_DEF=$(LAYOUT_DEF) RFD_NETLIST=$(LAYOUT_NETLIST) RFD_FUNCTION_NETLIST=$(FUNCTION_NETLIST) \
+	  openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/scan_netlist.tcl \
+	  > $(LAYOUT_DIR)/netlist.log 2>&1 || (tail -5 $(LAYOUT_DIR)/netlist.log; exit 1)
+	tail -1 $(LAYOUT_DIR)/netlist.log
+	echo "$(LAYOUT_DEF)" > $(LAYOUT_DIR)/source.txt
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation of the layout netlist
+# ----------------------------------------------------------------------------
+
+# The clock gate has no Liberty function, so the testbench's own model
+# stands in for it.
+scan-sim: layout-netlist
+	RFD_CELL_MODELS=$(CELL_MODELS) yosys -q -l $(LAYOUT_DIR)/cells.log -c scripts/scan_cells.tcl
+	$(POPPY) sim $(CELL_MODELS) $(GATE_MODEL) $(MACRO_MODELS) $(LAYOUT_NETLIST) tests/scan/rfd_scan_tb.sv \
+	  --top rfd_scan_tb -nospecify --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+	  +flops=$$(grep -c '^ *SDFH' $(LAYOUT_NETLIST)) \
+	  > $(LAYOUT_DIR)/scan_sim.log 2>&1 || (tail -30 $(LAYOUT_DIR)/scan_sim.log; exit 1)
+	grep "^chain" $(LAYOUT_DIR)/scan_sim.log
+	tail -1 $(LAYOUT_DIR)/scan_sim.log | grep "SCAN PASS" || (tail -30 $(LAYOUT_DIR)/scan_sim.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Equivalence with the RTL
+# ----------------------------------------------------------------------------
+
+# eqcheck refuses paths through a symbolic link and inputs in its working
+# folder, so each job runs in the resolved folder with its inputs in in/.
+# Only exit 0 passes, since a real difference can also end as 2 (no answer).
+comma := ,
+space := $(subst ,, )
+quoted = $(subst $(space),$(comma) ,$(strip $(foreach item,$(1),'$(item)')))
+
+# $(call equivalence,NAME,NETLIST,CONSTANTS,REFERENCE_OPTIONS)
+define equivalence
+	@test -s $(2) || (echo "$(2) is missing"; exit 1)
+	mkdir -p $(CHECKS_DIR)/eqcheck/$(1)
+	@echo "eqcheck $(1): $(2) against the RTL in $$(realpath $(CHECKS_DIR)/eqcheck/$(1))"
+	@job=$$(realpath $(CHECKS_DIR)/eqcheck/$(1)) && rm -rf $$job/in $$job/*.json $$job/*.log && mkdir $$job/in && \
+	$(GATESYN) ref --top recifo_rfd $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --ignore-assertions $(4) \
+	  --threads $(CHECK_THREADS) \
+	  --findings $$job/in/findings.txt -o $$job/in/ref.v $(RTL_FILES) > $$job/ref.log 2>&1 \
+	  || { tail -5 $$job/ref.log; exit 1; } && \
+	cp $(2) $$job/in/net.v && \
+	sed -e "s|@LIBERTY@|$(call quoted,$(CELL_LIBS) $(MACRO_LIBS))|" -e "s|@CONSTANTS@|$(3)|" \
+	  -e "s|@HINTS@|$$(test -d $(SYNTH_DIR)/stages && echo "'$$(realpath $(SYNTH_DIR)/stages)'")|" \
+	  -e "s|@BUDGET@|$(EQCHECK_WALL)|" -e "s|@THREADS@|$(CHECK_THREADS)|" tools/eqcheck_job.yaml > $$job/job.yaml && \
+	cd $$job && start=$$(date +%s) && status=0 && \
+	{ $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; } && \
+	{ grep -h "Verdict" eqcheck.log run.log | tail -1 | cut -c1-400; } && \
+	echo "eqcheck $(1): exit $$status after $$(( $$(date +%s) - start )) s" && \
+	test $$status -eq 0
+endef
+
+eqcheck: eqcheck-synth eqcheck-layout
+
+eqcheck-synth: $(SYNTH_NETLIST)
+	$(call equivalence,synth,$(SYNTH_NETLIST),,)
+
+# Scan is held off. scan_out, which the RTL ties low, is taken off the
+# reference and turned into an internal wire in the netlist's copy.
+eqcheck-layout: layout-netlist
+	$(call equivalence,layout,$(FUNCTION_NETLIST),scan_en: 0,--remove-port scan_out)
