@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/checks.mk
 
 SIGNOFF     ?= signoff
 SIGNOFF_CFG  = signoff/rfd.toml
@@ -24,6 +25,9 @@ help:
 	@echo "make place        floorplan and placement"
 	@echo "make route        clock tree and routing"
 	@echo "make checks       floorplan, scan, Vt and register-file reports"
+	@echo "make xsim         four-state reset simulation of the RTL"
+	@echo "make scan-sim     scan shift through every chain of the layout netlist"
+	@echo "make eqcheck      equivalence of the synthesis and layout netlists with the RTL"
 	@echo "make early        sign-off constraint check on the placed layout"
 	@echo "make ci           everything that CI runs"
 	@echo "make signoff      whole sign-off run"
