@@ -23,7 +23,7 @@ LAYOUT_NETLIST   = $(LAYOUT_DIR)/recifo_rfd_scan.v
 FUNCTION_NETLIST = $(LAYOUT_DIR)/recifo_rfd_function.v
 CELL_MODELS      = $(LAYOUT_DIR)/cells.v
 
-.PHONY: xsim scan-sim eqcheck eqcheck-synth eqcheck-layout layout-netlist
+.PHONY: xsim scan-sim equivalence equivalence-synth equivalence-layout layout-netlist
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation of the RTL
@@ -98,12 +98,12 @@ define equivalence
 	test $$status -eq 0
 endef
 
-eqcheck: eqcheck-synth eqcheck-layout
+equivalence: equivalence-synth equivalence-layout
 
-eqcheck-synth: $(SYNTH_NETLIST)
+equivalence-synth: $(SYNTH_NETLIST)
 	$(call equivalence,synth,$(SYNTH_NETLIST),,)
 
 # Scan is held off. scan_out, which the RTL ties low, is taken off the
 # reference and turned into an internal wire in the netlist's copy.
-eqcheck-layout: layout-netlist
+equivalence-layout: layout-netlist
 	$(call equivalence,layout,$(FUNCTION_NETLIST),scan_en: 0,--remove-port scan_out)
