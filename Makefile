@@ -27,7 +27,7 @@ help:
 	@echo "make checks       floorplan, scan, Vt and register-file reports"
 	@echo "make xsim         four-state reset simulation of the RTL"
 	@echo "make scan-sim     scan shift through every chain of the layout netlist"
-	@echo "make eqcheck      equivalence of the synthesis and layout netlists with the RTL"
+	@echo "make equivalence  equivalence of the synthesis and layout netlists with the RTL"
 	@echo "make early        sign-off constraint check on the placed layout"
 	@echo "make ci           everything that CI runs"
 	@echo "make signoff      whole sign-off run"
