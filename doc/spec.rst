@@ -182,35 +182,42 @@ c2+j      Parse (P). The 7-bit nibble pointer selects the header, LEN
           loop takes one cycle and cannot be pipelined
 c3+j      Unpack (U1). The payload is aligned by the pointer
 c4+j      Unpack (U2). The groups are split by their widths into 16
-          sign-extended levels
-c5+j      Dequantize (Q)
-c6+j      Row transform (T1)
-c7+j      Column transform (T2), rounding and clip to 0 to 1023
-c8+j      Register-file write (W). The entry can be read from c9+j
+          sign-extended levels, and the scale selects follow from qp
+c5+j      Dequantize (Q). Each level is multiplied by SCALE[qp mod 6]
+c6+j      Row transform, first half (T1a). The shift by qp/6 and the
+          first butterfly of each row
+c7+j      Row transform, second half (T1b)
+c8+j      Column transform (T2)
+c9+j      Register-file write (W). The samples are clipped to 0 to 1023
+          on the way in. The entry can be read from c10+j
 ========= ==============================================================
 
 The following table shows the occupancy of one lane for one tile. Each cell
 gives the sub-block in that stage.
 
-============ ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
-Stage        c0   c1   c2   c3   c4   c5   c6   c7   c8   c9   c10  c11  c12
-============ ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+============ ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+Stage        c0   c1   c2   c3   c4   c5   c6   c7   c8   c9   c10  c11  c12  c13
+============ ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
 Read issue   R
 Macro access      A
 P                      0    1    2    3
 U1                          0    1    2    3
 U2                               0    1    2    3
 Q                                     0    1    2    3
-T1                                         0    1    2    3
-T2                                              0    1    2    3
-W                                                    0    1    2    3
-Readable                                                  0    0-1  0-2  0-3
-============ ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+T1a                                        0    1    2    3
+T1b                                             0    1    2    3
+T2                                                   0    1    2    3
+W                                                         0    1    2    3
+Readable                                                       0    0-1  0-2  0-3
+============ ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
 
-The last sub-block is readable at c12, against the limit of 13 cycles from
-read issue. The one spare cycle is reserved for a register on the tile-buffer
-read data, which is inserted only if that path fails timing (section 8.3).
-The last sub-block is then readable at c13, at the limit.
+The last sub-block is readable at c13, at the limit of 13 cycles from read
+issue. The row transform takes two stages because the dequantizer, the row
+transform and the column transform each hold a carry network of 20 to 27
+bits, and the unpack stages have no time left to take the scale select. The
+clip is split off the column transform and applied at the register-file
+write, where the path has time to spare. No spare cycle is left for a
+register on the tile-buffer read data.
 
 A lane takes a new tile every four cycles, and the next tile is captured at
 its c1 while the parse of the previous tile's last sub-block is still in
@@ -229,8 +236,8 @@ number mod 16, that is 4 x (k mod 4) + j for sub-block j of tile k. Sample
 Each lane has one write port and the aligner has four read ports. A read
 port is a 16:1 select of 160 bits. A write in cycle n is readable in cycle
 n+1, and a read in a cycle in which the entry is written returns the old
-value. Tile k+4 starts writing at t(k+4)+8 or later, after tile k has
-written its last entry at t(k)+11, so two write ports do not address the same
+value. Tile k+4 starts writing at t(k+4)+9 or later, after tile k has
+written its last entry at t(k)+12, so two write ports do not address the same
 entry in one cycle. The register file is placed as one group beside the
 lanes and the aligner. Its area, SLVT count and worst slack on the read
 and the write paths are reported separately.
@@ -238,7 +245,7 @@ and the write paths are reported separately.
 3.3 Aligner schedule
 --------------------
 
-The aligner reads the four sub-blocks of a window at c12 of the tile that
+The aligner reads the four sub-blocks of a window at c13 of the tile that
 completes it (``done`` = 1). With o the window's offset, read port j gives
 window column j as follows. When o is 0, port j reads sub-block j of tile k.
 Otherwise it reads sub-block o+j of tile k-1 when o+j is at most 3, and
@@ -250,17 +257,17 @@ An entry must be written before it is read, and must not be overwritten
 before it is read. Let t(k) be the cycle in which dispatch issues tile k.
 Because dispatch issues at most one tile per cycle and in sequence order,
 t(k+n) >= t(k) + n. The window completed by tile k is read in cycle
-t(k)+12.
+t(k)+13.
 
 The first condition holds because sub-block j of tile k is readable from
-t(k)+9+j, which is at most t(k)+12, and the sub-blocks of tile k-1 are
-readable by t(k-1)+12, which is at most t(k)+11.
+t(k)+10+j, which is at most t(k)+13, and the sub-blocks of tile k-1 are
+readable by t(k-1)+13, which is at most t(k)+12.
 
 For the second condition, the entries of tile k-1 are next written by tile
 k+3, and those of tile k by tile k+4. Tile k+3 writes its sub-block j at its
-c8+j, in cycle t(k+3)+8+j >= t(k)+11+j. The window reads sub-block j of tile
-k-1 only for j >= o >= 1, so that write falls in cycle t(k)+12 or later.
-Tile k+4 writes its sub-block j in cycle t(k)+12+j or later. The following
+c9+j, in cycle t(k+3)+9+j >= t(k)+12+j. The window reads sub-block j of tile
+k-1 only for j >= o >= 1, so that write falls in cycle t(k)+13 or later.
+Tile k+4 writes its sub-block j in cycle t(k)+13+j or later. The following
 table gives the margins.
 
 .. list-table::
@@ -272,12 +279,12 @@ table gives the margins.
      - Earliest write
      - Margin
    * - Tile k-1, sub-block j, for j >= o >= 1
-     - t(k)+12
-     - t(k)+11+j
+     - t(k)+13
+     - t(k)+12+j
      - j-1 cycles
    * - Tile k, sub-block j, for j < o, or any j when o = 0
-     - t(k)+12
-     - t(k)+12+j
+     - t(k)+13
+     - t(k)+13+j
      - j cycles
 
 The margin is zero in two cases: sub-block 1 of tile k-1 when tile k+3 is
@@ -286,10 +293,16 @@ issued four cycles after it. The write then falls in the read cycle and
 takes effect at its end, after the read. If dispatch could issue two tiles in
 one cycle, or out of order, tile k+3 could be issued two cycles after tile k
 and overwrite sub-block 1 of tile k-1 one cycle before the read. With fewer
-than four lanes, tiles are spaced further apart and the margins grow. A
-register on the tile-buffer read data (section 3.1) delays reads and writes
-alike and leaves the margins unchanged. An assertion checks that no entry is
-overwritten before it is read.
+than four lanes, tiles are spaced further apart and the margins grow. The
+added row-transform stage delays the writes and, through the dispatch delay
+of 13 cycles, the reads alike, so the margins are those of the 12-cycle
+schedule.
+
+The checks use the schedule itself. Sub-block j of tile k must have been
+written exactly 4-j cycles before the read, and no write may reach a read
+entry in the 3-j cycles before the read, because only a later tile could
+write it then. A further check ties the announcement of the last sub-block
+to 10 cycles after the tile register loads.
 
 3.4 Output buffer and credits
 -----------------------------
@@ -319,7 +332,7 @@ took it (plan), far fewer than 64, and credits do not limit throughput.
 A tile whose read returned SLVERR or DECERR, or whose format is bad
 (Interface Specification, section 4.4), is decoded as usual. Its error is
 known after the last parse at c5, before the first register-file write at
-c8, so all four entries of the tile carry it. A window that uses the tile
+c9, so all four entries of the tile carry it. A window that uses the tile
 leaves with ``win_err`` = 1. Bad data cannot stop the pipeline.
 
 4. Clocks, resets and test
@@ -603,8 +616,9 @@ planned delays.
        in one cycle
    * - Tile-buffer read to the lanes' tile registers
      - 218 ps macro clock-to-output plus the 10 % derate, then a 256-bit
-       fan-out, about 530 ps to the farthest lane. If it fails, the data is
-       registered once in the spare cycle
+       fan-out, about 530 ps to the farthest lane. The spare cycle now holds
+       the second row-transform stage, so this path has no fallback and
+       must close in one cycle
    * - Address pipeline
      - Slot x PITCH and tile row x stride in the first of two stages
    * - Register-file read to output-buffer write

@@ -72,9 +72,8 @@ module recifo_rfd
   localparam int RST_FETCH = 3;
   localparam int RST_DISP  = 4;
   localparam int RST_SBRF  = 5;
-  localparam int RST_ALIGN = 6;
-  localparam int RST_OBUF  = 7;
-  localparam int RST_LANE  = 8;
+  localparam int RST_OBUF  = 6;
+  localparam int RST_LANE  = 7;
   localparam int RST_UNITS = RST_LANE + LANES;
 
   // --------------------------------------------------------------------------
@@ -261,11 +260,11 @@ module recifo_rfd
   // --------------------------------------------------------------------------
 
   logic [LANES-1:0] lane_start;
-  logic [2:0]       lane_seq;
+  logic [1:0]       lane_seq;
   logic             lane_err;
   logic             credit_return;
   logic             desc_valid;
-  logic [4:0]       desc_slot;
+  logic [3:0]       desc_slot;
   logic [7:0]       desc_tag;
   logic             desc_last;
 
@@ -292,9 +291,6 @@ module recifo_rfd
 
   logic [LANES-1:0]              wr_next_valid;
   logic [LANES-1:0][3:0]         wr_next_entry;
-  logic [LANES-1:0]              wr_valid;
-  logic [LANES-1:0][3:0]         wr_entry;
-  logic [LANES-1:0]              wr_gen;
   logic [LANES-1:0]              wr_err;
   logic [LANES-1:0][SB_BITS-1:0] wr_data;
 
@@ -309,9 +305,6 @@ module recifo_rfd
       .tile_data     (tbuf_rd_data),
       .wr_next_valid (wr_next_valid[lane]),
       .wr_next_entry (wr_next_entry[lane]),
-      .wr_valid      (wr_valid[lane]),
-      .wr_entry      (wr_entry[lane]),
-      .wr_gen        (wr_gen[lane]),
       .wr_err        (wr_err[lane]),
       .wr_data       (wr_data[lane])
     );
@@ -324,7 +317,6 @@ module recifo_rfd
   logic [3:0][3:0]         rd_entry;
   logic [3:0][SB_BITS-1:0] rd_data;
   logic [3:0]              rd_err;
-  logic [3:0]              rd_gen;
 
   rfd_sbrf u_sbrf (
     .clk           (core_clk),
@@ -332,15 +324,12 @@ module recifo_rfd
     .scan_en       (scan_en),
     .wr_next_valid (wr_next_valid),
     .wr_next_entry (wr_next_entry),
-    .wr_valid      (wr_valid),
-    .wr_entry      (wr_entry),
-    .wr_gen        (wr_gen),
     .wr_err        (wr_err),
     .wr_data       (wr_data),
+    .rd_valid      (desc_valid),
     .rd_entry      (rd_entry),
     .rd_data       (rd_data),
-    .rd_err        (rd_err),
-    .rd_gen        (rd_gen)
+    .rd_err        (rd_err)
   );
 
   logic                win_wr_valid;
@@ -350,8 +339,6 @@ module recifo_rfd
   logic                win_wr_err;
 
   rfd_align u_align (
-    .clk          (core_clk),
-    .rst          (core_rst[RST_ALIGN]),
     .desc_valid   (desc_valid),
     .desc_slot    (desc_slot),
     .desc_tag     (desc_tag),
@@ -359,7 +346,6 @@ module recifo_rfd
     .rd_entry     (rd_entry),
     .rd_data      (rd_data),
     .rd_err       (rd_err),
-    .rd_gen       (rd_gen),
     .win_wr_valid (win_wr_valid),
     .win_wr_data  (win_wr_data),
     .win_wr_tag   (win_wr_tag),

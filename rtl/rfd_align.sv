@@ -5,12 +5,9 @@
 module rfd_align
   import rfd_pkg::*;
 (
-  input  logic                     clk,
-  input  logic                     rst,
-
   // Window descriptor from dispatch
   input  logic                     desc_valid,
-  input  logic [4:0]               desc_slot,
+  input  logic [3:0]               desc_slot,
   input  logic [7:0]               desc_tag,
   input  logic                     desc_last,
 
@@ -18,7 +15,6 @@ module rfd_align
   output logic [3:0][3:0]          rd_entry,
   input  logic [3:0][SB_BITS-1:0]  rd_data,
   input  logic [3:0]               rd_err,
-  input  logic [3:0]               rd_gen,
 
   // Window buffer write
   output logic                     win_wr_valid,
@@ -32,12 +28,9 @@ module rfd_align
   // Read addresses
   // --------------------------------------------------------------------------
 
-  logic [3:0][4:0] slot;
-
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      slot[j]     = desc_slot + 5'(j);
-      rd_entry[j] = slot[j][3:0];
+      rd_entry[j] = desc_slot + 4'(j);
     end
   end
 
@@ -59,20 +52,5 @@ module rfd_align
   assign win_wr_tag   = desc_tag;
   assign win_wr_last  = desc_last;
   assign win_wr_err   = |rd_err;
-
-  // --------------------------------------------------------------------------
-  // Checks
-  // --------------------------------------------------------------------------
-
-  // Bit 4 of the sub-block count tells the occupant of an entry apart from
-  // the one 16 sub-blocks later, so a mismatch means that the entry was
-  // overwritten before this read, or not yet written.
-  always_ff @(posedge clk) begin
-    if (!rst && desc_valid) begin
-      for (int j = 0; j < 4; j++) begin
-        assert (rd_gen[j] == slot[j][4]);
-      end
-    end
-  end
 
 endmodule

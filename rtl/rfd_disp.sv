@@ -16,7 +16,7 @@ module rfd_disp
 
   // Lane start, data follows from the tile buffer one cycle later
   output logic [LANES-1:0] lane_start,
-  output logic [2:0]       lane_seq,
+  output logic [1:0]       lane_seq,
   output logic             lane_err,
 
   // Window leaving the output buffer
@@ -24,13 +24,13 @@ module rfd_disp
 
   // Window descriptor, presented in the cycle that the aligner reads
   output logic             desc_valid,
-  output logic [4:0]       desc_slot,
+  output logic [3:0]       desc_slot,
   output logic [7:0]       desc_tag,
   output logic             desc_last
 );
 
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
-  localparam int DELAY     = 12;
+  localparam int DELAY     = 13;
 
   // --------------------------------------------------------------------------
   // Lane availability
@@ -85,7 +85,7 @@ module rfd_disp
   // Pop
   // --------------------------------------------------------------------------
 
-  logic [2:0] seq;
+  logic [1:0] seq;
 
   assign head_pop = head_valid && lane_free && (credit_ok || !head_meta.done);
 
@@ -112,7 +112,7 @@ module rfd_disp
         end
       end
       if (head_pop) begin
-        seq <= seq + 3'd1;
+        seq <= seq + 2'd1;
         if (lane_next == LANE_BITS'(LANES - 1)) begin
           lane_next <= '0;
         end else begin
@@ -126,20 +126,20 @@ module rfd_disp
   // Window descriptor
   // --------------------------------------------------------------------------
 
-  // First sub-block of the window, counted in sub-blocks mod 32. An offset
+  // First sub-block of the window, as a register-file entry. An offset
   // window starts in the previous tile.
-  logic [4:0] first_slot;
+  logic [3:0] first_slot;
 
   always_comb begin
     if (head_meta.offset == 2'd0) begin
       first_slot = {seq, 2'd0};
     end else begin
-      first_slot = {seq - 3'd1, head_meta.offset};
+      first_slot = {seq - 2'd1, head_meta.offset};
     end
   end
 
   logic [DELAY-1:0]       delay_valid;
-  logic [DELAY-1:0][4:0]  delay_slot;
+  logic [DELAY-1:0][3:0]  delay_slot;
   logic [DELAY-1:0][7:0]  delay_tag;
   logic [DELAY-1:0]       delay_last;
 

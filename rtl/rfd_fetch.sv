@@ -99,29 +99,61 @@ module rfd_fetch
 
   assign issue_id = issue_seq[ID_BITS-1:0];
   assign issue_ok = (queue_count != '0) & ~slots_used[SLOT_BITS] & ~id_busy[issue_id];
-  assign ar_load  = ~axi_arvalid | axi_arready;
-  assign fire     = ar_load & issue_ok;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      axi_arvalid <= 1'b0;
-      issue_seq   <= '0;
-      slots_used  <= '0;
+      issue_seq  <= '0;
+      slots_used <= '0;
     end else begin
-      if (ar_load)
-        axi_arvalid <= issue_ok;
       if (fire)
         issue_seq <= issue_seq + SLOT_BITS'(1);
       slots_used <= slots_used + (SLOT_BITS+1)'(fire) - (SLOT_BITS+1)'(pop);
     end
   end
 
+  // --------------------------------------------------------------------------
+  // AR output and skid register
+  // --------------------------------------------------------------------------
+
+  // A read is issued into the skid register when the AR output is held, so
+  // the issue does not wait for axi_arready. The port reaches only the
+  // D-side enables of the AR output and the two valid flags.
+  logic                 skid_valid;
+  logic [34:0]          skid_addr;
+  logic [ID_BITS-1:0]   skid_id;
+  logic [34:0]          issue_addr;
+  logic [34:0]          ar_addr;
+
+  assign fire       = issue_ok & ~skid_valid;
+  assign ar_load    = ~axi_arvalid | axi_arready;
+  assign issue_addr = queue_addr[queue_read_ptr];
+
   always_ff @(posedge clk) begin
-    if (fire) begin
-      axi_araddr <= {queue_addr[queue_read_ptr], 5'd0};
-      axi_arid   <= issue_id;
+    if (rst) begin
+      axi_arvalid <= 1'b0;
+      skid_valid  <= 1'b0;
+    end else begin
+      if (ar_load)
+        axi_arvalid <= skid_valid | fire;
+      skid_valid <= ~ar_load & (skid_valid | fire);
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      skid_addr <= issue_addr;
+      skid_id   <= issue_id;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_load) begin
+      ar_addr  <= skid_valid ? skid_addr : issue_addr;
+      axi_arid <= skid_valid ? skid_id : issue_id;
+    end
+  end
+
+  assign axi_araddr = {ar_addr, 5'd0};
 
   for (genvar id = 0; id < IDS; id++) begin : g_id
     always_ff @(posedge clk) begin
@@ -142,25 +174,20 @@ module rfd_fetch
   // --------------------------------------------------------------------------
 
   logic [SLOTS-1:0]     meta_write;
-  logic [SLOT_BITS-1:0] meta_write_slot;
-  logic                 meta_write_any;
   tile_meta_t           meta_write_data;
   tile_meta_t           slot_meta [SLOTS];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      meta_write     <= '0;
-      meta_write_any <= 1'b0;
+      meta_write <= '0;
     end else begin
       for (int slot = 0; slot < SLOTS; slot++)
         meta_write[slot] <= fire && (issue_seq == SLOT_BITS'(slot));
-      meta_write_any <= fire;
     end
   end
 
   always_ff @(posedge clk) begin
     if (fire) begin
-      meta_write_slot <= issue_seq;
       meta_write_data <= queue_meta[queue_read_ptr];
     end
   end
@@ -258,8 +285,27 @@ module rfd_fetch
 
   assign land_head = land & (land_slot == head_slot);
   assign land_next = land & (land_slot == next_slot);
-  assign meta_head = meta_write_any & (meta_write_slot == head_slot);
-  assign meta_next = meta_write_any & (meta_write_slot == next_slot);
+
+  // The meta write of a fired read lands in the next cycle. Whether it hits
+  // the head or the next slot then is decided at the fire against the slots
+  // as they will be after this cycle's pop, and registered.
+  logic issue_at_head;
+  logic issue_at_next;
+  logic issue_at_after;
+
+  assign issue_at_head  = issue_seq == head_slot;
+  assign issue_at_next  = issue_seq == next_slot;
+  assign issue_at_after = issue_seq == next_slot + SLOT_BITS'(1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      meta_head <= 1'b0;
+      meta_next <= 1'b0;
+    end else begin
+      meta_head <= fire & (pop ? issue_at_next : issue_at_head);
+      meta_next <= fire & (pop ? issue_at_after : issue_at_next);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

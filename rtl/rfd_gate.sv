@@ -72,6 +72,17 @@ module rfd_gate
     logic [2:0]  w;
     logic [3:0]  h;
     logic [7:0]  tag;
+  } row_request_t;
+
+  typedef struct packed {
+    logic [3:0]  pic;
+    logic        gen;
+    logic [1:0]  core;
+    logic [1:0]  plane;
+    logic [10:0] x;
+    logic [2:0]  w;
+    logic [3:0]  h;
+    logic [7:0]  tag;
     logic [14:0] threshold;
     logic [22:0] row_base;
   } request_t;
@@ -82,6 +93,10 @@ module rfd_gate
     sum   = a ^ b ^ c;
     carry = {(a[33:0] & b[33:0]) | (a[33:0] & c[33:0]) | (b[33:0] & c[33:0]), 1'b0};
     return {sum, carry};
+  endfunction
+
+  function automatic logic release_rule(input logic [14:0] entry, input logic gen, input logic [14:0] threshold);
+    return entry[14] & (entry[13] == gen) & ((entry[12:0] == 13'h1FFF) | ({2'b00, entry[12:0]} >= threshold));
   endfunction
 
   logic fifo_pop;
@@ -132,7 +147,7 @@ module rfd_gate
   // --------------------------------------------------------------------------
 
   logic         t1_valid;
-  pin_request_t t1_request;
+  row_request_t t1_request;
   logic [11:0]  t1_rows_end;
   logic [16:0]  t1_product_low;
   logic [16:0]  t1_product_high;
@@ -153,7 +168,14 @@ module rfd_gate
   end
 
   always_ff @(posedge clk) begin
-    t1_request      <= pin_request;
+    t1_request      <= '{pic:   pin_request.pic,
+                         gen:   pin_request.gen,
+                         core:  pin_request.core,
+                         plane: pin_request.plane,
+                         x:     pin_request.x,
+                         w:     pin_request.w,
+                         h:     pin_request.h,
+                         tag:   pin_request.tag};
     t1_rows_end     <= 12'(pin_request.y) + 12'(pin_request.h) + 12'd1;
     t1_product_low  <= 17'(pin_request.y) * 17'(pin_stride[5:0]);
     t1_product_high <= 17'(pin_request.y) * 17'(pin_stride[11:6]);
@@ -300,9 +322,10 @@ module rfd_gate
   // Stage B: head of line, release test
   // --------------------------------------------------------------------------
 
-  // The table entry of the request in B is refreshed every cycle from the
-  // second read port, and the request moving in takes its entry from the
-  // first, so the test never runs on a stale entry.
+  // The release rule of the request in B is evaluated every cycle on the
+  // second read port, and on the first for the request moving in, so the
+  // test never runs on a stale entry. The rule is registered, which keeps the
+  // table read and the compare off the release path into stage X.
   logic        b_valid;
   logic [3:0]  b_pic;
   logic        b_gen;
@@ -315,16 +338,11 @@ module rfd_gate
   logic [14:0] b_threshold;
   logic [34:0] b_addr_sum;
   logic [34:0] b_addr_carry;
-  logic [14:0] b_entry;
   logic        b_rule;
   logic        release_now;
   logic        x_ready;
 
   assign wm_index_b = {b_core, b_pic};
-
-  assign b_rule = b_entry[14]
-                & (b_entry[13] == b_gen)
-                & ((b_entry[12:0] == 13'h1FFF) | ({2'b00, b_entry[12:0]} >= b_threshold));
 
   assign release_now = b_valid & b_rule & x_ready;
   assign a_to_b      = a_valid & (~b_valid | release_now);
@@ -349,9 +367,9 @@ module rfd_gate
       b_threshold  <= a_request.threshold;
       b_addr_sum   <= a_level4[69:35];
       b_addr_carry <= a_level4[34:0];
-      b_entry      <= wm_entry_a;
+      b_rule       <= release_rule(wm_entry_a, a_request.gen, a_request.threshold);
     end else begin
-      b_entry <= wm_entry_b;
+      b_rule <= release_rule(wm_entry_b, b_gen, b_threshold);
     end
   end
 
@@ -369,24 +387,29 @@ module rfd_gate
   logic [7:0]             x_tag;
   logic                   x_chroma;
   logic [CREDIT_BITS-1:0] credits;
+  logic [CREDIT_BITS-1:0] credits_next;
+  logic                   credit_ok;
   logic                   emit;
   logic                   x_col_end;
   logic                   x_row_end;
   logic [11:0]            x_stride;
 
-  assign emit      = x_valid & (credits != '0);
-  assign x_col_end = (x_col == x_last_col);
-  assign x_row_end = (x_row == x_h);
-  assign x_ready   = ~x_valid | (emit & x_col_end & x_row_end);
-  assign x_stride  = x_chroma ? chroma_stride : luma_stride;
+  // The end-of-column and end-of-row flags and the credit test are kept in
+  // registers, so that release_now needs no compare.
+  assign emit         = x_valid & credit_ok;
+  assign x_ready      = ~x_valid | (emit & x_col_end & x_row_end);
+  assign x_stride     = x_chroma ? chroma_stride : luma_stride;
+  assign credits_next = credits - CREDIT_BITS'(emit) + CREDIT_BITS'(tile_credit);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      x_valid <= 1'b0;
-      credits <= CREDIT_BITS'(CREDITS);
+      x_valid   <= 1'b0;
+      credits   <= CREDIT_BITS'(CREDITS);
+      credit_ok <= 1'b1;
     end else begin
-      x_valid <= release_now | (x_valid & ~(emit & x_col_end & x_row_end));
-      credits <= credits - CREDIT_BITS'(emit) + CREDIT_BITS'(tile_credit);
+      x_valid   <= release_now | (x_valid & ~(emit & x_col_end & x_row_end));
+      credits   <= credits_next;
+      credit_ok <= credits_next != '0;
     end
   end
 
@@ -395,6 +418,8 @@ module rfd_gate
       x_row_addr <= b_addr_sum + b_addr_carry;
       x_col      <= 4'd0;
       x_row      <= 4'd0;
+      x_col_end  <= b_last_col == 4'd0;
+      x_row_end  <= b_h == 4'd0;
       x_last_col <= b_last_col;
       x_h        <= b_h;
       x_offset   <= b_offset;
@@ -404,9 +429,12 @@ module rfd_gate
       if (x_col_end) begin
         x_col      <= 4'd0;
         x_row      <= x_row + 4'd1;
+        x_col_end  <= x_last_col == 4'd0;
+        x_row_end  <= x_row + 4'd1 == x_h;
         x_row_addr <= x_row_addr + 35'(x_stride);
       end else begin
-        x_col <= x_col + 4'd1;
+        x_col     <= x_col + 4'd1;
+        x_col_end <= x_col + 4'd1 == x_last_col;
       end
     end
   end
@@ -453,26 +481,33 @@ module rfd_gate
   // Assertions
   // --------------------------------------------------------------------------
 
-  int last_row_plus_delay;
-
-  assign last_row_plus_delay = (t1_request.plane == 2'd0)
-                             ? 4 * (int'(t1_request.y) + int'(t1_request.h)) + 3 + 1 + int'(delay)
-                             : 8 * (int'(t1_request.y) + int'(t1_request.h)) + 7 + 1 + int'(delay);
-
+  // The row and the table entry are taken one cycle back, in the stage that
+  // still holds them.
   always_ff @(posedge clk) begin
     if (!rst) begin
       if (t1_valid)
-        assert (int'(t1_threshold) == last_row_plus_delay)
+        assert (int'(t1_threshold) == ((t1_request.plane == 2'd0)
+                ? 4 * (int'($past(pin_request.y)) + int'(t1_request.h)) + 3 + 1 + int'(delay)
+                : 8 * (int'($past(pin_request.y)) + int'(t1_request.h)) + 7 + 1 + int'(delay)))
           else $error("release threshold differs from the last row rule");
       if (release_now)
-        assert (b_entry[14] && (b_entry[13] == b_gen)
-                && ((b_entry[12:0] == 13'h1FFF) || (int'(b_entry[12:0]) >= int'(b_threshold))))
+        assert (!$past(a_to_b) || $past(wm_entry_a[14]) && ($past(wm_entry_a[13]) == b_gen)
+                && (($past(wm_entry_a[12:0]) == 13'h1FFF) || (int'($past(wm_entry_a[12:0])) >= int'(b_threshold))))
+          else $error("request released before its watermark rule holds");
+      if (release_now)
+        assert ($past(a_to_b) || $past(wm_entry_b[14]) && ($past(wm_entry_b[13]) == b_gen)
+                && (($past(wm_entry_b[12:0]) == 13'h1FFF) || (int'($past(wm_entry_b[12:0])) >= int'(b_threshold))))
           else $error("request released before its watermark rule holds");
       if (t2_valid)
         assert ((fifo_count < 5'(DEPTH)) || fifo_pop)
           else $error("request queue overflow");
       assert (int'(credits) <= CREDITS)
         else $error("tile credit overflow");
+      assert (credit_ok == (credits != '0))
+        else $error("credit flag differs from the count");
+      if (x_valid)
+        assert ((x_col_end == (x_col == x_last_col)) && (x_row_end == (x_row == x_h)))
+          else $error("expansion end flags differ from the counters");
     end
   end
 

@@ -9,16 +9,13 @@ module rfd_lane (
 
   // Tile from dispatch and the tile buffer
   input  logic         start,
-  input  logic [2:0]   start_seq,
+  input  logic [1:0]   start_seq,
   input  logic         start_err,
   input  logic [255:0] tile_data,
 
   // Register file write, entry known one cycle ahead
   output logic         wr_next_valid,
   output logic [3:0]   wr_next_entry,
-  output logic         wr_valid,
-  output logic [3:0]   wr_entry,
-  output logic         wr_gen,
   output logic         wr_err,
   output logic [159:0] wr_data
 );
@@ -28,7 +25,7 @@ module rfd_lane (
   // --------------------------------------------------------------------------
 
   logic         sb_valid;
-  logic [4:0]   sb_slot;
+  logic [3:0]   sb_slot;
   logic [3:0]   sb_qp;
   logic [15:0]  sb_width;
   logic [15:0]  sb_dc;
@@ -57,8 +54,9 @@ module rfd_lane (
   // --------------------------------------------------------------------------
 
   logic              lvl_valid;
-  logic [4:0]        lvl_slot;
-  logic [10:0]       lvl_terms;
+  logic [3:0]        lvl_slot;
+  logic [3:0][5:0]   lvl_scale;
+  logic [1:0]        lvl_shift;
   logic [15:0]       lvl_dc;
   logic [15:1][14:0] lvl_ac;
 
@@ -74,7 +72,8 @@ module rfd_lane (
     .sb_payload (sb_payload),
     .lvl_valid  (lvl_valid),
     .lvl_slot   (lvl_slot),
-    .lvl_terms  (lvl_terms),
+    .lvl_scale  (lvl_scale),
+    .lvl_shift  (lvl_shift),
     .lvl_dc     (lvl_dc),
     .lvl_ac     (lvl_ac)
   );
@@ -84,8 +83,10 @@ module rfd_lane (
   // --------------------------------------------------------------------------
 
   logic              coef_valid;
-  logic [4:0]        coef_slot;
-  logic [15:0][22:0] coef;
+  logic [3:0]        coef_slot;
+  logic [3:0][2:0]   coef_shift;
+  logic [20:0]       coef_dc;
+  logic [15:1][19:0] coef_ac;
 
   rfd_lane_dequant u_dequant (
     .clk        (clk),
@@ -93,21 +94,23 @@ module rfd_lane (
     .scan_en    (scan_en),
     .lvl_valid  (lvl_valid),
     .lvl_slot   (lvl_slot),
-    .lvl_terms  (lvl_terms),
+    .lvl_scale  (lvl_scale),
+    .lvl_shift  (lvl_shift),
     .lvl_dc     (lvl_dc),
     .lvl_ac     (lvl_ac),
     .coef_valid (coef_valid),
     .coef_slot  (coef_slot),
-    .coef       (coef)
+    .coef_shift (coef_shift),
+    .coef_dc    (coef_dc),
+    .coef_ac    (coef_ac)
   );
 
   // --------------------------------------------------------------------------
-  // T1 and T2 inverse transform
+  // T1 and T2 inverse transform over three stages
   // --------------------------------------------------------------------------
 
   logic       row_valid;
   logic [3:0] row_entry;
-  logic [4:0] out_slot;
 
   rfd_lane_idct u_idct (
     .clk        (clk),
@@ -115,40 +118,30 @@ module rfd_lane (
     .scan_en    (scan_en),
     .coef_valid (coef_valid),
     .coef_slot  (coef_slot),
-    .coef       (coef),
+    .coef_shift (coef_shift),
+    .coef_dc    (coef_dc),
+    .coef_ac    (coef_ac),
     .tile_err   (tile_err),
     .row_valid  (row_valid),
     .row_entry  (row_entry),
-    .out_valid  (wr_valid),
-    .out_slot   (out_slot),
     .out_err    (wr_err),
     .out_sample (wr_data)
   );
 
   assign wr_next_valid = row_valid;
   assign wr_next_entry = row_entry;
-  assign wr_entry      = out_slot[3:0];
-  assign wr_gen        = out_slot[4];
 
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
 
-  // The last sub-block of a tile is written 11 cycles after the tile-buffer
-  // read issue and can be read one cycle later, inside the 13-cycle limit.
-  logic [10:0] start_trace;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      start_trace <= '0;
-    end else begin
-      start_trace <= {start_trace[9:0], start};
-    end
-  end
-
+  // The last sub-block of a tile is announced 11 cycles after the
+  // tile-buffer read issue, one cycle after the tile register loads, is
+  // written in the next cycle and can be read one cycle later, at the
+  // 13-cycle limit.
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (start_trace[10] == (wr_valid && wr_entry[1:0] == 2'd3));
+      assert ($past(u_parse.load, 10) == (row_valid && row_entry[1:0] == 2'd3));
     end
   end
 

@@ -8,48 +8,44 @@ module rfd_lane_dequant (
   input  logic              scan_en,
 
   input  logic              lvl_valid,
-  input  logic [4:0]        lvl_slot,
-  input  logic [10:0]       lvl_terms,
+  input  logic [3:0]        lvl_slot,
+  input  logic [3:0][5:0]   lvl_scale,
+  input  logic [1:0]        lvl_shift,
   input  logic [15:0]       lvl_dc,
   input  logic [15:1][14:0] lvl_ac,
 
   output logic              coef_valid,
-  output logic [4:0]        coef_slot,
-  output logic [15:0][22:0] coef
+  output logic [3:0]        coef_slot,
+  output logic [3:0][2:0]   coef_shift,
+  output logic [20:0]       coef_dc,
+  output logic [15:1][19:0] coef_ac
 );
 
   // --------------------------------------------------------------------------
-  // Shift-and-add scaling
+  // Level times SCALE
   // --------------------------------------------------------------------------
 
-  function automatic logic [22:0] scaled(input logic [15:0] level, input logic [10:0] terms, input logic [22:0] bias);
-    logic [22:0] value;
-    logic [22:0] term_a;
-    logic [22:0] term_b;
-    logic [22:0] term_c;
-    value  = {{7{level[15]}}, level};
-    term_a = '0;
-    term_b = '0;
-    term_c = '0;
-    for (int i = 0; i < 3; i++) begin
-      term_a = term_a | ({23{terms[8+i]}} & (value << (3 + i)));
-    end
-    for (int i = 0; i < 4; i++) begin
-      term_b = term_b | ({23{terms[4+i]}} & (value << (1 + i)));
-      term_c = term_c | ({23{terms[i]}} & (value << i));
-    end
-    return term_a + term_b + term_c + bias;
+  // Three terms, each a one-hot choice of shift, added in one tree. The
+  // product is exact in 21 bits for the DC level and 20 bits for the others.
+  function automatic logic [20:0] scaled(input logic [15:0] level, input logic [5:0] select);
+    logic [20:0] value;
+    logic [20:0] term_a;
+    logic [20:0] term_b;
+    logic [20:0] term_c;
+    value  = {{5{level[15]}}, level};
+    term_a = ({21{select[5]}} & (value << 4)) | ({21{select[4]}} & (value << 3));
+    term_b = ({21{select[3]}} & (value << 2)) | ({21{select[2]}} & (value << 1));
+    term_c = ({21{select[1]}} & (value << 1)) | ({21{select[0]}} & value);
+    return term_a + term_b + term_c;
   endfunction
 
-  // The rounding constant of the final (h + 32) >>> 6 is added to the DC
-  // coefficient here. Every output of both passes takes the DC input with a
-  // weight of exactly 1, so the sum is unchanged and the column pass saves an adder.
-  logic [15:0][22:0] product;
+  logic [20:0]       product_dc;
+  logic [15:1][19:0] product_ac;
 
   always_comb begin
-    product[0] = scaled(lvl_dc, lvl_terms, 23'd32);
+    product_dc = scaled(lvl_dc, lvl_scale[0]);
     for (int i = 1; i < 16; i++) begin
-      product[i] = scaled({lvl_ac[i][14], lvl_ac[i]}, lvl_terms, 23'd0);
+      product_ac[i] = 20'(scaled({lvl_ac[i][14], lvl_ac[i]}, lvl_scale[i / 4]));
     end
   end
 
@@ -74,9 +70,13 @@ module rfd_lane_dequant (
     .gclk    (coef_clk)
   );
 
+  // The shift is held one-hot, one copy per coefficient row, for the row
+  // transform's select.
   always_ff @(posedge coef_clk) begin
-    coef_slot <= lvl_slot;
-    coef      <= product;
+    coef_slot  <= lvl_slot;
+    coef_shift <= {4{3'b001 << lvl_shift}};
+    coef_dc    <= product_dc;
+    coef_ac    <= product_ac;
   end
 
 endmodule

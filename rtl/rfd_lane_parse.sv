@@ -8,12 +8,12 @@ module rfd_lane_parse (
   input  logic         scan_en,
 
   input  logic         start,
-  input  logic [2:0]   start_seq,
+  input  logic [1:0]   start_seq,
   input  logic         start_err,
   input  logic [255:0] tile_data,
 
   output logic         sb_valid,
-  output logic [4:0]   sb_slot,
+  output logic [3:0]   sb_slot,
   output logic [3:0]   sb_qp,
   output logic [15:0]  sb_width,
   output logic [15:0]  sb_dc,
@@ -26,7 +26,7 @@ module rfd_lane_parse (
   // --------------------------------------------------------------------------
 
   logic         load;
-  logic [2:0]   load_seq;
+  logic [1:0]   load_seq;
   logic         load_err;
   logic         tile_clk;
   logic [255:0] tile;
@@ -91,7 +91,7 @@ module rfd_lane_parse (
   logic [6:0] pointer_copy;
   logic [3:0] qp;
   logic       err_acc;
-  logic [2:0] seq;
+  logic [1:0] seq;
 
   logic [9:0] chosen;
   logic [6:0] pointer_next;

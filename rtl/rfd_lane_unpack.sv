@@ -8,15 +8,16 @@ module rfd_lane_unpack (
   input  logic              scan_en,
 
   input  logic              sb_valid,
-  input  logic [4:0]        sb_slot,
+  input  logic [3:0]        sb_slot,
   input  logic [3:0]        sb_qp,
   input  logic [15:0]       sb_width,
   input  logic [15:0]       sb_dc,
   input  logic [211:0]      sb_payload,
 
   output logic              lvl_valid,
-  output logic [4:0]        lvl_slot,
-  output logic [10:0]       lvl_terms,
+  output logic [3:0]        lvl_slot,
+  output logic [3:0][5:0]   lvl_scale,
+  output logic [1:0]        lvl_shift,
   output logic [15:0]       lvl_dc,
   output logic [15:1][14:0] lvl_ac
 );
@@ -73,7 +74,7 @@ module rfd_lane_unpack (
 
   logic        grp_valid;
   logic        grp_clk;
-  logic [4:0]  grp_slot;
+  logic [3:0]  grp_slot;
   logic [3:0]  grp_qp;
   logic [15:0] grp_width;
   logic [15:0] grp_dc;
@@ -150,32 +151,25 @@ module rfd_lane_unpack (
   end
 
   // --------------------------------------------------------------------------
-  // U2 scale terms
+  // U2 scale select
   // --------------------------------------------------------------------------
 
-  // SCALE[m] << s is split into three power-of-two terms, each a one-hot
-  // choice of shift: 10 = 8+2, 11 = 8+2+1, 13 = 8+4+1, 14 = 8+4+2, 16, 18 = 16+2.
-  // With qp at most 15 the largest term is 8 << 2, so term a has three choices.
-  function automatic logic [10:0] scale_terms(input logic [3:0] qp);
-    int         shift;
-    int         m;
-    logic [2:0] term_a;
-    logic [3:0] term_b;
-    logic [3:0] term_c;
-    shift  = int'(qp) / 6;
-    m      = int'(qp) % 6;
-    term_a = (m < 4) ? (3'd1 << shift) : (3'd2 << shift);
+  // SCALE[qp mod 6] is the sum of three power-of-two terms: 10 = 8+2,
+  // 11 = 8+2+1, 13 = 8+4+1, 14 = 8+4+2, 16 and 18 = 16+2. The selects are
+  // one-hot {16, 8, 4, 2, 2, 1} per term and are registered once per
+  // coefficient row to keep their fan-out low. The shift by qp/6 is applied
+  // after the product, in the row transform.
+  function automatic logic [5:0] scale_select(input logic [3:0] qp);
+    int m;
+    m = int'(qp) % 6;
     case (m)
-      0, 1, 5: term_b = 4'd1 << shift;
-      2, 3:    term_b = 4'd2 << shift;
-      default: term_b = '0;
+      0:       return 6'b01_0_1_0_0;
+      1:       return 6'b01_0_1_0_1;
+      2:       return 6'b01_1_0_0_1;
+      3:       return 6'b01_1_0_1_0;
+      4:       return 6'b10_0_0_0_0;
+      default: return 6'b10_0_1_0_0;
     endcase
-    case (m)
-      1, 2:    term_c = 4'd1 << shift;
-      3:       term_c = 4'd2 << shift;
-      default: term_c = '0;
-    endcase
-    return {term_a, term_b, term_c};
   endfunction
 
   // --------------------------------------------------------------------------
@@ -201,7 +195,8 @@ module rfd_lane_unpack (
 
   always_ff @(posedge lvl_clk) begin
     lvl_slot  <= grp_slot;
-    lvl_terms <= scale_terms(grp_qp);
+    lvl_scale <= {4{scale_select(grp_qp)}};
+    lvl_shift <= 2'(int'(grp_qp) / 6);
     lvl_dc    <= grp_dc;
     for (int p = 1; p < 16; p++) begin
       lvl_ac[RASTER[p]] <= scan_level[p];
