@@ -10,7 +10,7 @@ set rtl_files [lrange $argv 2 end]
 set platform  $::env(FLOW_HOME)/platforms/asap7
 set lib_dir   $platform/lib/NLDM
 
-set_thread_count 8
+set_thread_count 6
 
 # ----------------------------------------------------------------------------
 # Libraries, LVT first, SRAM models last
