@@ -31,7 +31,11 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 # Port environment
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off views are written without the drivers, which the top's own
+# timing adds again (rfd_views.sdc clears port_drivers).
+if {![info exists port_drivers] || $port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # ----------------------------------------------------------------------------

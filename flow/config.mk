@@ -89,8 +89,11 @@ export TNS_END_PERCENT     = 100
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Flops and clock buffers are LVT.
+# Flops and clock buffers are LVT. The skew bound keeps every register
+# within 30 ps of the mean arrival, which the port budgets count from.
 export CTS_BUF_LIST        = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ARGS            = -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx12f_ASAP7_75t_L \
+                             -max_skew 25 -max_slew 60
 export PRE_CTS_TCL         = $(RFD_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(RFD_ROOT)/flow/post_cts.tcl
@@ -101,6 +104,12 @@ export POST_CTS_TCL        = $(RFD_ROOT)/flow/post_cts.tcl
 
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(RFD_ROOT)/flow/final_report.tcl
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -6,7 +6,7 @@
 
 FLOW_WORK    ?= $(CURDIR)/build/flow
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/rfd/base
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 6
 FLOW_CONFIG  ?= $(CURDIR)/flow/config.mk
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -36,7 +36,7 @@ FLOW_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc flow/pin
 # Stages, each saved as a database and a DEF
 # ----------------------------------------------------------------------------
 
-.PHONY: floorplan place cts route finish
+.PHONY: floorplan place cts grt route finish
 floorplan: $(FLOW_INPUTS)
 	$(FLOW) floorplan
 	$(MAKE) -f tools/tools.mk $(FLOW_RESULTS)/2_1_floorplan.def $(FLOW_RESULTS)/2_floorplan.def
@@ -49,10 +49,57 @@ cts: place
 	$(FLOW) cts
 	$(MAKE) -f tools/tools.mk $(FLOW_RESULTS)/4_cts.def
 
-route: cts
+grt: cts
+	$(FLOW) grt
+	$(MAKE) -f tools/tools.mk $(FLOW_RESULTS)/5_1_grt.def
+
+route: grt
 	$(FLOW) route
 	$(MAKE) -f tools/tools.mk $(FLOW_RESULTS)/5_route.def
 
 finish: route
 	$(FLOW) finish
 	$(MAKE) -f tools/tools.mk $(FLOW_RESULTS)/6_final.def
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR = $(CURDIR)/build/views
+VIEWS_RUN = RFD_ROOT=$(CURDIR) RFD_DB=$(FLOW_RESULTS)/6_final.odb RFD_VIEWS=$(VIEWS_DIR)
+
+.PHONY: views
+views: finish
+	mkdir -p $(VIEWS_DIR)
+	$(VIEWS_RUN) RFD_CORNER=slow RFD_ABSTRACT=1 $(LAYOUT_EXE) -exit flow/views.tcl > $(VIEWS_DIR)/views_slow.log 2>&1 \
+	  || (tail -5 $(VIEWS_DIR)/views_slow.log; exit 1)
+	$(VIEWS_RUN) RFD_CORNER=fast $(LAYOUT_EXE) -exit flow/views.tcl > $(VIEWS_DIR)/views_fast.log 2>&1 \
+	  || (tail -5 $(VIEWS_DIR)/views_fast.log; exit 1)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/recifo_rfd.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/recifo_rfd.v
+	cp constraints/rfd_common.sdc constraints/rfd_func.sdc constraints/rfd_shift.sdc constraints/rfd_views.sdc $(VIEWS_DIR)/
+	cp flow/pin_order.cfg $(VIEWS_DIR)/
+
+# ----------------------------------------------------------------------------
+# Checks of the routed layout
+# ----------------------------------------------------------------------------
+
+# Each check runs in a session of its own, one mode and corner at a time.
+FLOW_CHECKS    = func-slow func-fast shift-slow shift-fast
+CLOCK_CORNERS  = slow typical fast
+FLOW_CHECK_RUN = RFD_DEF=$(FLOW_RESULTS)/5_route.def RFD_LOGS=$(FLOW_WORK)/logs/asap7/rfd/base \
+                 RFD_REPORTS=$(FLOW_WORK)/reports/asap7/rfd/base
+
+.PHONY: flow-check clock-report
+flow-check: $(addprefix flow-check-,$(FLOW_CHECKS))
+clock-report: $(addprefix clock-report-,$(CLOCK_CORNERS))
+
+flow-check-%:
+	$(FLOW_CHECK_RUN) RFD_MODE=$(word 1,$(subst -, ,$*)) RFD_CORNER=$(word 2,$(subst -, ,$*)) \
+	  openroad -exit -no_splash scripts/flow_check.tcl > $(FLOW_WORK)/flow_check_$*.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL) |^flow_check" $(FLOW_WORK)/flow_check_$*.log; exit $$status
+
+clock-report-%:
+	RFD_DEF=$(FLOW_RESULTS)/5_route.def RFD_CORNER=$* \
+	  openroad -exit -no_splash scripts/clock_report.tcl > $(FLOW_WORK)/clock_report_$*.log 2>&1; \
+	  status=$$?; sed -n '/^Clock report/,$$p' $(FLOW_WORK)/clock_report_$*.log; exit $$status

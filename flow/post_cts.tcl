@@ -1,19 +1,150 @@
 # ============================================================================
-# post_cts.tcl  Port budgets on the built tree, then timing repair
+# post_cts.tcl  Macro clocks, port budgets and repair on the tree
 # ============================================================================
-#
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Macro clocks onto the register tree
+# ----------------------------------------------------------------------------
+
+# Leaf buffers of the register tree, found from the scan flops' clock pins
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+      dict set leaves [$driver getName] $driver
+    }
+  }
+}
+if {![dict size $leaves]} {
+  utl::error FLW 560 "post_cts: the register tree has no leaf buffer"
+}
+
+# Each macro gets a buffer of its own in its pin channel, driven from the
+# same net as the nearest leaf buffer, so that it is clocked with the
+# registers around it. Its two clock pins load it with 50 fF, three times a
+# leaf's load, so the buffer is the largest of the tree's cells.
+set macro_insts [lsort -unique [lmap entry $::macro_clock_pins { lindex $entry 0 }]]
+foreach name $macro_insts {
+  set macro [$block findInst $name]
+  set macro_box [$macro getBBox]
+  set pin_box [[$macro findITerm [lindex [lsearch -exact -inline -index 0 $::macro_clock_pins $name] 1]] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  set nearest ""
+  set best 1e18
+  dict for {leaf_name leaf} $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  set parent [[$nearest findITerm A] getNet]
+
+  set master [$db findMaster BUFx12f_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master clkbuf_macro_[llength [$block getInsts]]]
+  set clock_net [odb::dbNet_create $block [$buffer getName]_net]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $clock_net
+  foreach entry [lsearch -exact -all -inline -index 0 $::macro_clock_pins $name] {
+    [$macro findITerm [lindex $entry 1]] connect $clock_net
+  }
+
+  # Into the channel beside the pins: west of an R0 macro, east of an MY one
+  set gap [expr {round(1.0 * $dbu)}]
+  if {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax])} {
+    set x [expr {[$macro_box xMin] - $gap - [$master getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $gap}]
+  }
+  $buffer setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+}
+puts "rfd post_cts: [llength $macro_insts] macros hung on the register tree"
+
+# Cells made by script, here and at the scan stitch, onto the supply nets
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Port budgets on the built tree
+# ----------------------------------------------------------------------------
+
 # The port delays count from the mean clock arrival, which exists only once
 # the tree is built, so the constraints are read again before the repair.
-
 set ::clock_tree_built 1
 source $::env(RFD_FLOW_SDC)
 set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
+report_clock_skew -digits 1
 
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+# ----------------------------------------------------------------------------
+# Setup repair, slow corner
+# ----------------------------------------------------------------------------
+
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+
+# ----------------------------------------------------------------------------
+# Hold repair, fast corner
+# ----------------------------------------------------------------------------
+
+# The macro inputs need 50 ps of hold at every corner. The platform's delay
+# cells (HB*xp67) fix that with fewer cells than buffers, so they are freed
+# for this repair alone.
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Hold cells in front of a macro input go into the pin channel beside it.
+# The soft blockages kept the channels clear for them.
+set moved 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set macro_box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set west [expr {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax])}]
+    set net [$iterm getNet]
+    set offset 1
+    while {1} {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+      }
+      if {$driver eq "" || [dict exists $before [$driver getName]]} break
+      set width [[$driver getMaster] getWidth]
+      set step [expr {round($offset * $dbu)}]
+      set x [expr {$west ? [$macro_box xMin] - $step - $width : [$macro_box xMax] + $step}]
+      $driver setLocation $x [$pin_box yMin]
+      incr moved
+      set offset [expr {$offset >= 4 ? 1 : $offset + 1}]
+      set net [[lindex [lmap term [$driver getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0] getNet]
+    }
+  }
+}
+puts "rfd post_cts: $moved hold cells of macro inputs moved into the pin channels"
 
 detailed_placement
 optimize_mirroring
+check_placement
 estimate_parasitics -placement
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

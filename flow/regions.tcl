@@ -2,15 +2,15 @@
 # regions.tcl  Register file as one placement group
 # ============================================================================
 #
-# The register file (u_sbrf) sits in one region under the east end of the
-# window buffer, beside the lanes under the tile buffer and the aligner to
-# its west. Other cells may share the region.
+# The register file (u_sbrf) sits in one region under the middle of the
+# window buffer, with the aligner around it and the lanes to its east under
+# the tile buffer. Other cells may share the region.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
-set density    0.60
+set density    0.45
 set site_width 0.054
 set row_height 0.27
 
@@ -27,25 +27,32 @@ if {![llength $members]} {
   utl::error FLW 530 "regions: no cell of u_sbrf found"
 }
 
-# Corner under the last window-buffer macro
+# Middle of the window-buffer row
 set window_macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} { lappend window_macros $inst }
 }
-set right  0
-set bottom [$core yMax]
+set row_left  [$core xMax]
+set row_right 0
+set bottom    [$core yMax]
 foreach inst $window_macros {
   set box [$inst getBBox]
-  set right  [expr {max($right, [$box xMax])}]
-  set bottom [expr {min($bottom, [$box yMin])}]
+  set row_left  [expr {min($row_left, [$box xMin])}]
+  set row_right [expr {max($row_right, [$box xMax])}]
+  set bottom    [expr {min($bottom, [$box yMin])}]
 }
-set top [expr {double($bottom) / $dbu - 1.0}]
-set right [expr {double($right) / $dbu}]
+set top    [expr {double($bottom) / $dbu - 1.0}]
+set middle [expr {double($row_left + $row_right) / 2 / $dbu}]
 
-# Four fifths of the south band high, as wide as the area needs
-set height [expr {0.8 * ($top - double([$core yMin]) / $dbu)}]
+# The whole south band high, as wide as the area needs at a density of 45 %.
+# The read data fans out to all ten window macros, and about 1,800 nets leave
+# the region. Under the east end of the row they all left westward and
+# overflowed the horizontal layers along its edge; from the middle they split
+# both ways, and the lower density leaves tracks for the nets that cross it.
+set height [expr {$top - double([$core yMin]) / $dbu - 1.0}]
 set width  [expr {$area / $density / $height}]
-set left   [expr {$right - $width}]
+set left   [expr {$middle - $width / 2}]
+set right  [expr {$middle + $width / 2}]
 set lower  [expr {$top - $height}]
 
 set region [odb::dbRegion_create $block u_sbrf]

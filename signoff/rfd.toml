@@ -69,5 +69,234 @@ reason = "holding copy, unchanged from the request until the acknowledge; the co
 # Power
 # ----------------------------------------------------------------------------
 
+# The grid is fed from the bump sites on M9, 40 um apart on each rail, and
+# not from every strap. A pad is 16 um wide, so each bump feeds the straps
+# of its rail that run under it. The outline moves with the netlist until the
+# RTL freeze, and the points are then written again.
 [power]
 mode = "func"
+# Feed points written by scripts/bump_sources.tcl from 2_floorplan.def
+# (die 243.00 x 121.50 um, sites every 40.0 um per rail, 16.0 um pads).
+# VDD: 18 sites, 108 points
+sources.VDD = [
+  ["M9", 15.080, 5.417],
+  ["M9", 15.080, 10.750],
+  ["M9", 15.080, 16.083],
+  ["M9", 7.080, 5.417],
+  ["M9", 7.080, 10.750],
+  ["M9", 7.080, 16.083],
+  ["M9", 15.080, 45.417],
+  ["M9", 15.080, 50.750],
+  ["M9", 15.080, 56.083],
+  ["M9", 7.080, 45.417],
+  ["M9", 7.080, 50.750],
+  ["M9", 7.080, 56.083],
+  ["M9", 15.080, 85.417],
+  ["M9", 15.080, 90.750],
+  ["M9", 15.080, 96.083],
+  ["M9", 7.080, 85.417],
+  ["M9", 7.080, 90.750],
+  ["M9", 7.080, 96.083],
+  ["M9", 55.080, 5.417],
+  ["M9", 55.080, 10.750],
+  ["M9", 55.080, 16.083],
+  ["M9", 47.080, 5.417],
+  ["M9", 47.080, 10.750],
+  ["M9", 47.080, 16.083],
+  ["M9", 55.080, 45.417],
+  ["M9", 55.080, 50.750],
+  ["M9", 55.080, 56.083],
+  ["M9", 47.080, 45.417],
+  ["M9", 47.080, 50.750],
+  ["M9", 47.080, 56.083],
+  ["M9", 55.080, 85.417],
+  ["M9", 55.080, 90.750],
+  ["M9", 55.080, 96.083],
+  ["M9", 47.080, 85.417],
+  ["M9", 47.080, 90.750],
+  ["M9", 47.080, 96.083],
+  ["M9", 95.080, 5.417],
+  ["M9", 95.080, 10.750],
+  ["M9", 95.080, 16.083],
+  ["M9", 87.080, 5.417],
+  ["M9", 87.080, 10.750],
+  ["M9", 87.080, 16.083],
+  ["M9", 95.080, 45.417],
+  ["M9", 95.080, 50.750],
+  ["M9", 95.080, 56.083],
+  ["M9", 87.080, 45.417],
+  ["M9", 87.080, 50.750],
+  ["M9", 87.080, 56.083],
+  ["M9", 95.080, 85.417],
+  ["M9", 95.080, 90.750],
+  ["M9", 95.080, 96.083],
+  ["M9", 87.080, 85.417],
+  ["M9", 87.080, 90.750],
+  ["M9", 87.080, 96.083],
+  ["M9", 135.080, 5.417],
+  ["M9", 135.080, 10.750],
+  ["M9", 135.080, 16.083],
+  ["M9", 127.080, 5.417],
+  ["M9", 127.080, 10.750],
+  ["M9", 127.080, 16.083],
+  ["M9", 135.080, 45.417],
+  ["M9", 135.080, 50.750],
+  ["M9", 135.080, 56.083],
+  ["M9", 127.080, 45.417],
+  ["M9", 127.080, 50.750],
+  ["M9", 127.080, 56.083],
+  ["M9", 135.080, 85.417],
+  ["M9", 135.080, 90.750],
+  ["M9", 135.080, 96.083],
+  ["M9", 127.080, 85.417],
+  ["M9", 127.080, 90.750],
+  ["M9", 127.080, 96.083],
+  ["M9", 175.080, 5.417],
+  ["M9", 175.080, 10.750],
+  ["M9", 175.080, 16.083],
+  ["M9", 167.080, 5.417],
+  ["M9", 167.080, 10.750],
+  ["M9", 167.080, 16.083],
+  ["M9", 175.080, 45.417],
+  ["M9", 175.080, 50.750],
+  ["M9", 175.080, 56.083],
+  ["M9", 167.080, 45.417],
+  ["M9", 167.080, 50.750],
+  ["M9", 167.080, 56.083],
+  ["M9", 175.080, 85.417],
+  ["M9", 175.080, 90.750],
+  ["M9", 175.080, 96.083],
+  ["M9", 167.080, 85.417],
+  ["M9", 167.080, 90.750],
+  ["M9", 167.080, 96.083],
+  ["M9", 215.080, 5.417],
+  ["M9", 215.080, 10.750],
+  ["M9", 215.080, 16.083],
+  ["M9", 207.080, 5.417],
+  ["M9", 207.080, 10.750],
+  ["M9", 207.080, 16.083],
+  ["M9", 215.080, 45.417],
+  ["M9", 215.080, 50.750],
+  ["M9", 215.080, 56.083],
+  ["M9", 207.080, 45.417],
+  ["M9", 207.080, 50.750],
+  ["M9", 207.080, 56.083],
+  ["M9", 215.080, 85.417],
+  ["M9", 215.080, 90.750],
+  ["M9", 215.080, 96.083],
+  ["M9", 207.080, 85.417],
+  ["M9", 207.080, 90.750],
+  ["M9", 207.080, 96.083],
+]
+# VSS: 18 sites, 108 points
+sources.VSS = [
+  ["M9", 35.080, 25.417],
+  ["M9", 35.080, 30.750],
+  ["M9", 35.080, 36.083],
+  ["M9", 27.080, 25.417],
+  ["M9", 27.080, 30.750],
+  ["M9", 27.080, 36.083],
+  ["M9", 35.080, 65.417],
+  ["M9", 35.080, 70.750],
+  ["M9", 35.080, 76.083],
+  ["M9", 27.080, 65.417],
+  ["M9", 27.080, 70.750],
+  ["M9", 27.080, 76.083],
+  ["M9", 35.080, 105.417],
+  ["M9", 35.080, 110.750],
+  ["M9", 35.080, 116.083],
+  ["M9", 27.080, 105.417],
+  ["M9", 27.080, 110.750],
+  ["M9", 27.080, 116.083],
+  ["M9", 75.080, 25.417],
+  ["M9", 75.080, 30.750],
+  ["M9", 75.080, 36.083],
+  ["M9", 67.080, 25.417],
+  ["M9", 67.080, 30.750],
+  ["M9", 67.080, 36.083],
+  ["M9", 75.080, 65.417],
+  ["M9", 75.080, 70.750],
+  ["M9", 75.080, 76.083],
+  ["M9", 67.080, 65.417],
+  ["M9", 67.080, 70.750],
+  ["M9", 67.080, 76.083],
+  ["M9", 75.080, 105.417],
+  ["M9", 75.080, 110.750],
+  ["M9", 75.080, 116.083],
+  ["M9", 67.080, 105.417],
+  ["M9", 67.080, 110.750],
+  ["M9", 67.080, 116.083],
+  ["M9", 115.080, 25.417],
+  ["M9", 115.080, 30.750],
+  ["M9", 115.080, 36.083],
+  ["M9", 107.080, 25.417],
+  ["M9", 107.080, 30.750],
+  ["M9", 107.080, 36.083],
+  ["M9", 115.080, 65.417],
+  ["M9", 115.080, 70.750],
+  ["M9", 115.080, 76.083],
+  ["M9", 107.080, 65.417],
+  ["M9", 107.080, 70.750],
+  ["M9", 107.080, 76.083],
+  ["M9", 115.080, 105.417],
+  ["M9", 115.080, 110.750],
+  ["M9", 115.080, 116.083],
+  ["M9", 107.080, 105.417],
+  ["M9", 107.080, 110.750],
+  ["M9", 107.080, 116.083],
+  ["M9", 155.080, 25.417],
+  ["M9", 155.080, 30.750],
+  ["M9", 155.080, 36.083],
+  ["M9", 147.080, 25.417],
+  ["M9", 147.080, 30.750],
+  ["M9", 147.080, 36.083],
+  ["M9", 155.080, 65.417],
+  ["M9", 155.080, 70.750],
+  ["M9", 155.080, 76.083],
+  ["M9", 147.080, 65.417],
+  ["M9", 147.080, 70.750],
+  ["M9", 147.080, 76.083],
+  ["M9", 155.080, 105.417],
+  ["M9", 155.080, 110.750],
+  ["M9", 155.080, 116.083],
+  ["M9", 147.080, 105.417],
+  ["M9", 147.080, 110.750],
+  ["M9", 147.080, 116.083],
+  ["M9", 195.080, 25.417],
+  ["M9", 195.080, 30.750],
+  ["M9", 195.080, 36.083],
+  ["M9", 187.080, 25.417],
+  ["M9", 187.080, 30.750],
+  ["M9", 187.080, 36.083],
+  ["M9", 195.080, 65.417],
+  ["M9", 195.080, 70.750],
+  ["M9", 195.080, 76.083],
+  ["M9", 187.080, 65.417],
+  ["M9", 187.080, 70.750],
+  ["M9", 187.080, 76.083],
+  ["M9", 195.080, 105.417],
+  ["M9", 195.080, 110.750],
+  ["M9", 195.080, 116.083],
+  ["M9", 187.080, 105.417],
+  ["M9", 187.080, 110.750],
+  ["M9", 187.080, 116.083],
+  ["M9", 235.080, 25.417],
+  ["M9", 235.080, 30.750],
+  ["M9", 235.080, 36.083],
+  ["M9", 227.080, 25.417],
+  ["M9", 227.080, 30.750],
+  ["M9", 227.080, 36.083],
+  ["M9", 235.080, 65.417],
+  ["M9", 235.080, 70.750],
+  ["M9", 235.080, 76.083],
+  ["M9", 227.080, 65.417],
+  ["M9", 227.080, 70.750],
+  ["M9", 227.080, 76.083],
+  ["M9", 235.080, 105.417],
+  ["M9", 235.080, 110.750],
+  ["M9", 235.080, 116.083],
+  ["M9", 227.080, 105.417],
+  ["M9", 227.080, 110.750],
+  ["M9", 227.080, 116.083],
+]
+

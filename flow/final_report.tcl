@@ -1,0 +1,9 @@
+# ============================================================================
+# final_report.tcl  Upper mesh resistance for the final report
+# ============================================================================
+
+# The platform gives M8 and M9 no resistance, and the grid analysis of the
+# final report stops on that (PSM-0021). The values are the extraction
+# rules' sheet resistance per micron of these straps.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
