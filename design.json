@@ -54,30 +54,34 @@
     "top": "rfd_tb",
     "files": [
       "model/rfd_model_pkg.sv",
+      "tb/models/ICGx1_ASAP7_75t_L.sv",
       "tb/models/fakeregfile_128x64.sv",
       "tb/models/fakeregfile_64x64.sv",
       "tb/rfd_tb_support.sv",
-      "tb/rfd_tb.sv",
       "tb/rfd_tb_axi_memory.sv",
       "tb/rfd_tb_mc.sv",
       "tb/rfd_tb_port_checker.sv",
       "tb/rfd_tb_ring_driver.sv",
-      "tb/rfd_tb_watermark_driver.sv"
+      "tb/rfd_tb_watermark_driver.sv",
+      "tb/rfd_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=basic",
-      "+test=stalls",
-      "+test=errors",
-      "+test=gate",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=config",
-      "+test=mixed",
+      "+test=basic +seed=1",
+      "+test=stalls +seed=2",
+      "+test=errors +seed=3",
+      "+test=gate +seed=4",
+      "+test=core_reset +seed=5",
+      "+test=ring_reset +seed=6",
+      "+test=config +seed=7",
+      "+test=mixed +seed=8",
+      "+test=mixed +seed=9",
+      "+test=stalls +seed=10",
       "+test=workload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/rfd_model_pkg.sv",

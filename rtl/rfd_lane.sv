@@ -139,8 +139,11 @@ module rfd_lane (
   // tile-buffer read issue, one cycle after the tile register loads, is
   // written in the next cycle and can be read one cycle later, at the
   // 13-cycle limit.
+  // A reset inside those ten cycles clears the pipeline, so such cycles are
+  // not checked.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3) && !$past(rst, 4) && !$past(rst, 5)
+        && !$past(rst, 6) && !$past(rst, 7) && !$past(rst, 8) && !$past(rst, 9) && !$past(rst, 10)) begin
       assert ($past(u_parse.load, 10) == (row_valid && row_entry[1:0] == 2'd3));
     end
   end
