@@ -34,6 +34,7 @@ module rfd_tb_axi_memory
   int unsigned error_percent     = 0;     // SLVERR or DECERR
   int unsigned malformed_percent = 0;     // tiles with a format error or odd fields
   int unsigned rvalid_percent    = 100;   // gaps in the return stream
+  int unsigned flat_percent      = 5;     // flat tiles at 0, 1023 or another value
 
   // ==========================================================================
   // Tile store
@@ -56,10 +57,38 @@ module rfd_tb_axi_memory
     if (!tiles.exists(address)) begin
       if (random.chance(malformed_percent))
         tiles[address] = malformed_tile(random);
+      else if (random.chance(flat_percent))
+        tiles[address] = flat_source_tile();
       else
         tiles[address] = coded_tile(random);
     end
     return tiles[address];
+  endfunction
+
+  // Flat tiles must decode to their source value in every sample, so the
+  // format holds the brightest and darkest tiles
+  function automatic logic [255:0] flat_source_tile();
+    logic [255:0] tile;
+    logic [639:0] samples;
+    bit           format_error;
+    int unsigned  sample;
+    int unsigned  qp0;
+
+    case (random.below(4))
+      0:       sample = 0;
+      1:       sample = 1023;
+      2:       sample = 512;
+      default: sample = random.below(1024);
+    endcase
+    qp0     = random.below(16);
+    tile    = flat_tile(sample, qp0);
+    samples = rfd_tb_codec::decode(tile, format_error);
+    if (format_error)
+      fail($sformatf("flat tile of %0d at qp %0d has a format error", sample, qp0));
+    for (int i = 0; i < 64; i++)
+      if (samples[10*i +: 10] != 10'(sample))
+        fail($sformatf("flat tile of %0d at qp %0d decodes to %0d", sample, qp0, samples[10*i +: 10]));
+    return tile;
   endfunction
 
   // ==========================================================================

@@ -141,6 +141,33 @@ package rfd_tb_support;
     return tile;
   endfunction
 
+  // Flat tiles at one sample value, each sub-block a DC level alone. A
+  // 10-nibble sub-block lowers the quantizer by one, so each DC level is
+  // chosen for its own sub-block's step. Every step is below 64, so the
+  // source value is always reached exactly.
+  function automatic logic [255:0] flat_tile(input int unsigned sample, input int unsigned qp0);
+    logic [255:0] tile;
+    int unsigned  scale [6] = '{10, 11, 13, 14, 16, 18};
+    int unsigned  qp;
+    int unsigned  step;
+    int           level;
+
+    tile = put_bits('0, 0, 4, qp0);
+    qp   = qp0;
+    for (int unsigned j = 0; j < 4; j++) begin
+      step  = scale[qp % 6] << (qp / 6);
+      level = (64 * sample + step / 2) / step;
+      while (level > 0 && (level * step + 32) / 64 > sample)
+        level--;
+      while ((level * step + 32) / 64 < sample)
+        level++;
+      tile = put_bits(tile, 4 + 40 * j, 6, 10);
+      tile = put_bits(tile, 4 + 40 * j + 24, 16, level);
+      qp   = (qp == 0) ? 0 : qp - 1;
+    end
+    return tile;
+  endfunction
+
   // ==========================================================================
   // Malformed tiles
   // ==========================================================================
