@@ -13,12 +13,13 @@ worked concrete cases through it step by step, recomputed its budgets and
 reported only faults that they could show with a failing case. Nine faults
 (DR-1 to DR-9) were fixed in the plan. A second review of the revised plan
 found three more (DR-10 to DR-12), which are settled in the Recifo-RFD
-Interface Specification.
+Interface Specification. The interface specification then went through the
+same review, which found four faults in the resets and the commit handshake
+(DR-13 to DR-16).
 
-Covering tests are named by their testbench run. The chain check, the scan
-shift simulation and the sign-off clocks check run in the first full
-sign-off pass after the clock tree, which has not yet been made. The
-following table gives each fault and its state.
+Covering tests are named by their testbench run. The states are those of
+the runs on commit dc0ef94 and later. The following table gives each fault
+and its state.
 
 .. list-table::
    :header-rows: 1
@@ -41,9 +42,9 @@ following table gives each fault and its state.
        reads a tile that completes a window only with one of 64
        output-buffer credits, which return as windows leave. Lanes and
        aligner have no stall input.
-     - Run ``stalls``, with the 13-cycle and entry-overwrite assertions.
-       Pipeline model.
-     - Fixed. Test planned
+     - Runs ``stalls`` (two seeds), with the 13-cycle and entry-overwrite
+       assertions of the RTL.
+     - Fixed. Runs pass
    * - DR-2
      - Delay 8 rows and a watermark of 0 at the start of a picture. In 13
        bits, 0 - 8 wraps to 8184, and a request for tile row 0 is released
@@ -51,9 +52,9 @@ following table gives each fault and its state.
      - High
      - The gate evaluates ``wm >= last_row + 1 + delay`` in 15 bits, with
        no subtraction.
-     - Run ``watermark``, with each watermark from 0 to the delay, and the
-       early-release check.
-     - Fixed. Test planned
+     - Run ``gate``, with each watermark from 0 to the delay and the
+       early-release check on every request.
+     - Fixed. Run passes
    * - DR-3
      - A source band ends at row 4,320 with a delay of 8. Its watermark
        stops at 4,320, but a request for rows 4,316 to 4,319 needs 4,328.
@@ -61,9 +62,9 @@ following table gives each fault and its state.
      - High
      - A watermark of 8191 marks the whole band as final and releases all
        requests on it.
-     - Run ``watermark``, with requests for the last rows of a band and of
-       a picture.
-     - Fixed. Test planned
+     - Run ``gate``, with requests for the last rows of a band and of the
+       13-bit range.
+     - Fixed. Run passes
    * - DR-4
      - Slot 5 of core 2 still shows 8191 from picture N-16 when it is given
        to picture N. A request for picture N is released before core 2 has
@@ -71,8 +72,9 @@ following table gives each fault and its state.
      - High
      - One generation bit per slot, carried by ``req_gen`` and ``wm_gen``.
        An entry of another generation counts as zero rows.
-     - Run ``watermark``, reusing a slot while the old value stands.
-     - Fixed. Test planned
+     - Run ``gate``, reusing a slot while the old generation's 8191
+       stands.
+     - Fixed. Run passes
    * - DR-5
      - ``core_rst_n`` is asserted with 40 reads outstanding. ``axi_rready``
        stays high, beats are accepted during reset, and after it a reused
@@ -81,9 +83,10 @@ following table gives each fault and its state.
      - ``req_ready``, ``win_valid``, ``axi_arvalid`` and ``axi_rready`` are
        0 during reset. ``core_rst_n`` is also the port's ARESETn, so no
        read is outstanding across a reset.
-     - Run ``core_reset``, in mid-traffic with reads outstanding and a
-       request in the first cycle after reset. AXI model.
-     - Fixed. Test planned
+     - Runs ``core_reset`` and ``mixed``, with resets in mid-traffic and
+       reads outstanding, and a request in the first cycle after reset.
+       The testbench's AXI memory drops its reads on reset.
+     - Fixed. Runs pass
    * - DR-6
      - A core reset empties the watermark table. A source that has finished
        a picture sends no further update, and requests to that picture
@@ -91,9 +94,9 @@ following table gives each fault and its state.
      - Medium
      - Each source repeats its 16 slots in rotation when it has no new
        update, which rebuilds the table within 16 cycles.
-     - Run ``core_reset``, with a watermark driver that follows the
-       rotation rule.
-     - Fixed. Test planned
+     - Runs ``core_reset`` and ``mixed``, with a watermark driver that
+       follows the rotation rule.
+     - Fixed. Runs pass
    * - DR-7
      - After an odd number of commits the ring-side commit toggle is 1. A
        ring reset clears it, the synchronizer reports a toggle, and the
@@ -102,9 +105,9 @@ following table gives each fault and its state.
      - Commit by a four-phase request and acknowledge. The core loads only
        on a rising edge of the synchronized request. After a core reset
        ``req_ready`` stays 0 until the next commit.
-     - Runs ``ring_reset`` (traffic continues unchanged) and
+     - Runs ``ring_reset`` (traffic and addresses unchanged) and
        ``core_reset`` (requests wait for the next commit).
-     - Fixed. Test planned
+     - Fixed. Runs pass
    * - DR-8
      - ``win_ready`` enables a clock gate that drives about 650 output
        flops through three buffer levels. Their clock is 80 to 100 ps ahead
@@ -113,9 +116,9 @@ following table gives each fault and its state.
      - Medium
      - Registers on port paths use a D-side enable. A clock gate is used
        only where its enable comes from a register.
-     - Sign-off clocks check after the clock tree, and the placed timing of
-       ``win_ready``.
-     - Fixed. Check not yet run (first full pass)
+     - Sign-off clocks check on the routed layout. The clock report of
+       the clock-tree stage gave at most 26.5 ps from the mean at SS.
+     - Fixed. Sign-off check not yet passed
    * - DR-9
      - About 14,000 ``core_clk`` flops fill 16 chains of about 875, and the
        400 or so ``ring_clk`` flops cannot fill a chain of that length
@@ -123,8 +126,9 @@ following table gives each fault and its state.
      - Low
      - The 16 ``core_clk`` chains are balanced to within one flop. The
        ``ring_clk`` chain holds its own domain and is shorter.
-     - Chain check and scan shift simulation.
-     - Fixed. Check not yet run (first full pass)
+     - Floorplan check (17 chains, one clock each, balance) and the scan
+       shift simulation through every chain of the placed netlist.
+     - Fixed. Both pass on the placed layout
    * - DR-10
      - A flat tile at sample value 1023 with qp 15 needs a 12-bit DC level.
        In the plan's format each sub-block then takes a 24-bit header and
@@ -133,9 +137,9 @@ following table gives each fault and its state.
      - High
      - A 16-bit DC field follows each header, and group 0 holds the three
        remaining levels. The same tile now takes 41 nibbles.
-     - Run ``workload``, with flat tiles at 0 and 1023. Reference model
-       codec.
-     - Fixed. Test planned
+     - Every run, with flat tiles at 0, 1023 and other values checked
+       against their source value, and the reference model's self-test.
+     - Fixed. Runs pass
    * - DR-11
      - A commit during traffic changes BASE, PITCH or a stride while
        accepted requests are still waiting at the gate. Their reads go to
@@ -144,9 +148,9 @@ following table gives each fault and its state.
      - On the commit the core stops accepting requests and drains all
        accepted requests through address generation before it loads the
        shadows (Interface Specification, section 5.3).
-     - Run ``commit``, with requests accepted on both sides of a commit in
+     - Run ``config``, with requests accepted on both sides of commits in
        mid-traffic.
-     - Fixed. Test planned
+     - Fixed. Run passes
    * - DR-12
      - A commit is sent while the core is in reset, and firmware then
        writes new values. The core loads the registers when it leaves
@@ -155,6 +159,47 @@ following table gives each fault and its state.
      - A holding copy on the ring side takes the values at the commit and
        stays unchanged until the acknowledge. One later commit is held
        pending, and STATUS shows both.
-     - Run ``commit``, with ``core_rst_n`` held through a commit and ring
-       writes after it.
-     - Fixed. Test planned
+     - Run ``core_reset``, with ``core_rst_n`` held through a commit and
+       ring writes after it.
+     - Fixed. Run passes
+   * - DR-13
+     - A ``core_rst_n`` pulse of one or two cycles. The handshake outputs
+       were masked by the pin register alone, while the unit flops take
+       their reset values three edges after the pin, so ``req_ready`` could
+       return high with stale state for up to two cycles.
+     - High
+     - The four handshake outputs are masked while any stage of the reset
+       pipeline holds the reset, so a pulse of any length resets the block.
+     - Four-state reset simulation, and run ``core_reset`` with resets of
+       1 to 7 cycles.
+     - Fixed. Both pass
+   * - DR-14
+     - A ring reset while the core drains for a commit. The core still
+       loads on its earlier request edge, by then from a holding copy that a
+       later commit has rewritten, possibly in the same cycle.
+     - High
+     - The core leaves the wait without loading when its synchronized
+       request falls, so a ring reset idles both ends of the handshake.
+     - Run ``ring_reset``, with a ring reset during a commit.
+     - Fixed. Run passes
+   * - DR-15
+     - A core reset after the ring side has seen the acknowledge. The
+       handshake completes and STATUS reads 0, but the core comes out of
+       reset with no valid configuration and waits for good.
+     - Medium
+     - Every core reset must be followed by a commit. Only a handshake still
+       waiting for the acknowledge is served after the reset (Interface
+       Specification, section 6.1, and the integration notes).
+     - Run ``core_reset``, with a reset a few cycles after a commit reaches
+       the node.
+     - Fixed in the specification. Run passes
+   * - DR-16
+     - A ring reset in the middle of a packet. The node restarts its byte
+       count on a data byte, takes it as a header and commits its cleared
+       registers.
+     - Medium
+     - The ring master resets with every node, so a packet cut by the
+       reset is dropped and the next one starts with a header byte
+       (Interface Specification, section 6.2).
+     - Run ``ring_reset``, whose master restarts after the reset.
+     - Fixed in the specification. Run passes
