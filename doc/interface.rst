@@ -199,6 +199,11 @@ With LANES decompression lanes the block decodes LANES/4 tiles per
 every read returns within the reach of 64 outstanding reads. With LANES = 4
 this is one tile, one 256-bit beat, per cycle.
 
+The block buffers up to 64 decoded windows and up to 128 returned tiles.
+While ``win_ready`` is held at 0, it therefore keeps issuing reads until 64
+windows wait in the window buffer and 128 more tiles wait behind them,
+which is 192 reads for aligned requests.
+
 3. Watermark gate
 =================
 

@@ -242,6 +242,7 @@ module rfd_tb;
   int            config_known    = -1;
   int            config_resolved = -1;
   bit            ready_low       = 0;
+  bit            ready_reported  = 0;
 
   rfd_tb_request reading [$];
   rfd_tb_request windows [$];
@@ -253,6 +254,7 @@ module rfd_tb;
   int unsigned   window_count    = 0;
   int unsigned   beat_count      = 0;
   int unsigned   error_windows   = 0;
+  int unsigned   flagged_windows = 0;
   int unsigned   format_tiles    = 0;
   int unsigned   read_errors     = 0;
   int unsigned   held_requests   = 0;
@@ -474,6 +476,8 @@ module rfd_tb;
         error_windows++;
     end
 
+    if (win_err === 1'b1)
+      flagged_windows++;
     window_count++;
     request.windows_done++;
     if (request.windows_done == request.window_count())
@@ -536,6 +540,16 @@ module rfd_tb;
       if (active) begin
         if (!req_ready)
           ready_low = 1;
+
+        // After a core reset only a commit that reached the node can open
+        // the request port
+        if (req_ready && int'(configs.size()) - 1 < config_floor) begin
+          if (!ready_reported)
+            fail($sformatf("req_ready is 1 with no commit since the core reset (%0d commits reached the node, the block may use number %0d on)",
+                           configs.size(), config_floor));
+          ready_reported = 1;
+        end else
+          ready_reported = 0;
         if (req_valid && req_ready) begin
           accept_request();
           last_progress = cycle;
@@ -671,6 +685,25 @@ module rfd_tb;
     ring.read_status(status);
     if (status !== expected)
       fail($sformatf("STATUS reads %b %s, expected %b", status, when, expected));
+  endtask
+
+  // A request waits on the pins the whole time, and must not be taken
+  task automatic expect_ready_low(input int unsigned count, input string when);
+    int unsigned offered;
+    int unsigned opened;
+    offered = 0;
+    opened  = 0;
+    repeat (count) begin
+      @(posedge core_clk);
+      if (req_valid)
+        offered++;
+      if (req_ready !== 1'b0)
+        opened++;
+    end
+    if (opened > 0)
+      fail($sformatf("req_ready is 1 in %0d of %0d cycles %s", opened, count, when));
+    if (offered == 0)
+      fail($sformatf("no request was offered %s", when));
   endtask
 
   function automatic int unsigned current_delay();
@@ -825,6 +858,60 @@ module rfd_tb;
     run_traffic(request_total, 0, 10);
     mc.stall_percent = 0;
     drain(100000);
+    fill_window_buffer();
+  endtask
+
+  // Fast reads and released requests with win_ready held at 0 until the
+  // reads stop, so that every window the block can hold is decoded before
+  // the first one is taken. The first three requests are aligned, so each
+  // of the first 64 windows takes one tile, and the reads stop only when
+  // the 64-window output buffer and the 128-tile buffer are both full.
+  localparam int unsigned WINDOW_BUFFER = 64;
+  localparam int unsigned TILE_BUFFER   = 128;
+
+  task automatic fill_window_buffer();
+    int unsigned core;
+    int unsigned start_beats;
+    int unsigned last_beats;
+    int unsigned quiet;
+    int unsigned waited;
+
+    watermarks_on = 0;
+    for (core = 0; core < 4; core++)
+      wm.update(core, slots[core][0], wm.gen_of(core, slots[core][0]), 8191);
+    memory.arready_percent = 100;
+    memory.latency_min     = 1;
+    memory.latency_max     = 6;
+    memory.slow_percent    = 0;
+    memory.rvalid_percent  = 100;
+    mc.hold_windows        = 1;
+    wait_cycles(30);
+
+    for (int i = 0; i < 12; i++) begin
+      core = random.below(4);
+      push_request(core, slots[core][0], wm.gen_of(core, slots[core][0]), random.below(3),
+                   random.below(512) * 4 + ((i % 4 == 3) ? random.range(1, 3) : 0), random.below(1900), 7, 3);
+    end
+
+    start_beats = beat_count;
+    last_beats  = beat_count;
+    quiet       = 0;
+    waited      = 0;
+    while (quiet < 300 && waited < 10000) begin
+      @(posedge core_clk);
+      waited++;
+      quiet      = (beat_count == last_beats) ? quiet + 1 : 0;
+      last_beats = beat_count;
+    end
+    $display("window buffer: %0d reads returned in %0d cycles with win_ready held at 0",
+             beat_count - start_beats, waited);
+    if (beat_count - start_beats < WINDOW_BUFFER + TILE_BUFFER)
+      fail($sformatf("%0d reads returned with win_ready held at 0, where full window and tile buffers take %0d",
+                     beat_count - start_beats, WINDOW_BUFFER + TILE_BUFFER));
+
+    mc.hold_windows  = 0;
+    mc.ready_percent = 100;
+    drain(100000);
   endtask
 
   task automatic test_errors();
@@ -841,6 +928,45 @@ module rfd_tb;
     if (error_windows == 0 || read_errors == 0 || format_tiles == 0)
       fail($sformatf("error run produced %0d error windows, %0d read errors, %0d format errors", error_windows,
                      read_errors, format_tiles));
+    lone_short_lengths();
+  endtask
+
+  // One request of six aligned windows for each nibble that can start a
+  // sub-block with the only short LEN of its tile. Every window must be
+  // flagged.
+  task automatic lone_short_lengths();
+    int unsigned slot;
+    bit          gen;
+    int unsigned count;
+    int unsigned start_errors;
+    int unsigned start_windows;
+
+    memory.error_percent     = 0;
+    memory.malformed_percent = 0;
+    memory.forget();
+    slot = slots[0][0];
+    gen  = wm.gen_of(0, slot);
+    wm.update(0, slot, gen, 8191);
+    wait_cycles(20);
+
+    count         = 0;
+    start_errors  = flagged_windows;
+    start_windows = window_count;
+    for (int unsigned start = 1; start < 64; start++)
+      if (start == 1 || start >= 11) begin
+        while (mc.queue.size() >= 4)
+          @(posedge core_clk);
+        repeat (6)
+          memory.short_starts.push_back(start);
+        push_request(0, slot, gen, 0, 24 * count, 1500, 5, 0);
+        count++;
+      end
+    drain(100000);
+
+    if (memory.short_starts.size() != 0 || window_count - start_windows != 6 * count
+        || flagged_windows - start_errors != 6 * count)
+      fail($sformatf("lone short LEN: %0d of %0d windows flagged, %0d tiles not read", flagged_windows - start_errors,
+                     window_count - start_windows, memory.short_starts.size()));
   endtask
 
   // Steps one entry through the given rows, holding each for a few cycles
@@ -955,6 +1081,31 @@ module rfd_tb;
       step_rows(1, 10, 0, 0, 16 + delay, 5);
       drain(2000);
     end
+
+    // Each slot held below its need while the other 15 slots of its core go
+    // round carrying 8191, then raised to exactly its need
+    cfg.delay = 8;
+    commit_config(cfg);
+    for (int unsigned core = 0; core < 4; core++) begin
+      bit gen;
+      gen = random.chance(50);
+      for (int unsigned slot = 0; slot < 16; slot++)
+        wm.update(core, slot, gen, 8191);
+      wait_cycles(40);
+      for (int unsigned slot = 0; slot < 16; slot++) begin
+        int unsigned y;
+        y    = random.below(200);
+        need = 4 * y + 3 + 1 + 8;
+        set_row(core, slot, gen, need - 1 - random.below(4), 4);
+        push_request(core, slot, gen, 0, random.below(512) * 4, y, random.below(8), 0);
+        wait_cycles(40);
+        if (reading.size() != 1 || reading[0].first_address >= 0)
+          fail($sformatf("core %0d slot %0d request released while its slot is below the need", core, slot));
+        set_row(core, slot, gen, need, 4);
+        drain(2000);
+        wm.update(core, slot, gen, 8191);
+      end
+    end
     check_release_latency = 0;
   endtask
 
@@ -980,7 +1131,7 @@ module rfd_tb;
     if (ports.outstanding_count < 16)
       fail("core reset test found too few reads outstanding");
     core_reset(random.range(1, 12));
-    wait_cycles(300);
+    expect_ready_low(500, "after a core reset with no commit in progress");
     commit_config(random_config(16));
 
     // Commit while the core is in reset, then other values written before
@@ -1019,6 +1170,14 @@ module rfd_tb;
 
     while (traffic_on)
       @(posedge core_clk);
+    drain(100000);
+
+    // One-edge pulse into an idle block long after the last commit ended
+    wait_cycles(50);
+    core_reset(1);
+    random_request(0, 0);
+    expect_ready_low(600, "after a one-edge core reset of an idle block");
+    commit_config(random_config(16));
     drain(100000);
   endtask
 

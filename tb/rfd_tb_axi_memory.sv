@@ -53,9 +53,19 @@ module rfd_tb_axi_memory
   logic [255:0] tiles [logic [39:0]];
   longint       cycle = 0;
 
+  // Start nibbles of a lone short LEN, taken in turn by new addresses
+  // ahead of every other kind
+  int unsigned  short_starts [$];
+
+  function automatic void forget();
+    tiles.delete();
+  endfunction
+
   function automatic logic [255:0] tile_at(input logic [39:0] address);
     if (!tiles.exists(address)) begin
-      if (random.chance(malformed_percent))
+      if (short_starts.size() > 0)
+        tiles[address] = short_length_tile(random, short_starts.pop_front());
+      else if (random.chance(malformed_percent))
         tiles[address] = malformed_tile(random);
       else if (random.chance(flat_percent))
         tiles[address] = flat_source_tile();

@@ -44,6 +44,7 @@ module rfd_tb_mc
   int unsigned stall_percent = 0;     // chance per cycle that a long stall starts
   int unsigned stall_min     = 50;
   int unsigned stall_max     = 400;
+  bit          hold_windows  = 0;     // win_ready held at 0
 
   rfd_tb_random random;
 
@@ -123,7 +124,9 @@ module rfd_tb_mc
   // ==========================================================================
 
   always @(posedge core_clk) begin
-    if (stall_left > 0) begin
+    if (hold_windows)
+      win_ready <= 0;
+    else if (stall_left > 0) begin
       stall_left--;
       win_ready <= 0;
     end else if (random.chance(stall_percent)) begin

@@ -204,7 +204,139 @@ package rfd_tb_support;
     return pointer;
   endfunction
 
-  // Kinds: short LEN, LEN that runs past nibble 64, wide groups, raw noise
+  // Sub-blocks that break a format rule, walked as the decoder walks them
+  function automatic int unsigned format_faults(input logic [255:0] tile);
+    int unsigned pointer;
+    int unsigned length;
+    int unsigned faults;
+    pointer = 1;
+    faults  = 0;
+    for (int unsigned j = 0; j < 4; j++) begin
+      length = nibble_field(tile, pointer, 6);
+      if (length < 10 || pointer + length > 64)
+        faults++;
+      pointer = pointer + length;
+    end
+    return faults;
+  endfunction
+
+  // Header, DC and levels of one sub-block, with zeros up to its end. Levels
+  // of a short sub-block run on into the next one, which is written later.
+  function automatic logic [255:0] put_sub_block(input logic [255:0] tile, input rfd_tb_random random,
+                                                 input int unsigned pointer, input int unsigned length);
+    logic [255:0] result;
+    int unsigned  width [4];
+    int unsigned  bits;
+    int unsigned  position;
+
+    result = tile;
+    for (int g = 0; g < 4; g++)
+      width[g] = random.below(16);
+    bits = 3 * width[0] + 4 * (width[1] + width[2] + width[3]);
+    while (length >= 10 && 10 + (bits + 3) / 4 > length) begin
+      for (int g = 0; g < 4; g++)
+        if (width[g] > 0)
+          width[g]--;
+      bits = 3 * width[0] + 4 * (width[1] + width[2] + width[3]);
+    end
+
+    position = 4 * pointer;
+    for (int unsigned i = 0; i < 4 * ((length < 10) ? 10 : length); i++)
+      if (position + i < 256)
+        result[position+i] = 1'b0;
+    result = put_bits(result, position, 6, length);
+    for (int g = 0; g < 4; g++)
+      result = put_bits(result, position + 6 + 4 * g, 4, width[g]);
+    result = put_bits(result, position + 24, 16, random.below(65536));
+    position = position + 40;
+    for (int g = 0; g < 4; g++)
+      for (int i = 0; i < ((g == 0) ? 3 : 4); i++) begin
+        result   = put_bits(result, position, width[g], random.next());
+        position = position + width[g];
+      end
+    return result;
+  endfunction
+
+  // Adds the spare nibbles to sub-blocks first up to last - 1, which hold
+  // 10 nibbles each to start with
+  function automatic void spread(input rfd_tb_random random, inout int unsigned lengths [4],
+                                 input int unsigned first, input int unsigned last, input int unsigned spare);
+    int unsigned part;
+    for (int unsigned j = first; j < last; j++) begin
+      part       = (j == last - 1) ? spare : random.below(spare + 1);
+      lengths[j] = lengths[j] + part;
+      spare      = spare - part;
+    end
+  endfunction
+
+  // Exactly one format error, a LEN below 10 in the sub-block that starts at
+  // the given nibble. The other sub-blocks are legal and the last one ends by
+  // nibble 64, so a sub-block with such a LEN can start at nibble 1 or at 11
+  // to 63 alone. A short sub-block that is not the last one is kept at 6
+  // nibbles or more, so that the next header leaves its LEN intact.
+  function automatic logic [255:0] short_length_tile(input rfd_tb_random random, input int unsigned start);
+    logic [255:0] tile;
+    int unsigned  lengths [4];
+    int unsigned  choices [$];
+    int unsigned  short_block;
+    int unsigned  short_most;
+    int unsigned  room;
+    int unsigned  pointer;
+
+    if (start >= 11 && start <= 38)
+      choices.push_back(1);
+    if (start >= 21 && start <= 48)
+      choices.push_back(2);
+    if (start >= 31 && start <= 63)
+      choices.push_back(3);
+    if (start == 1)
+      short_block = 0;
+    else if (choices.size() > 0)
+      short_block = choices[random.below(choices.size())];
+    else begin
+      fail($sformatf("no tile has a lone short LEN at nibble %0d", start));
+      return '0;
+    end
+
+    for (int j = 0; j < 4; j++)
+      lengths[j] = 10;
+    spread(random, lengths, 0, short_block, start - 1 - 10 * short_block);
+    if (short_block < 3) begin
+      short_most = 64 - start - 10 * (3 - short_block);
+      lengths[short_block] = random.range(6, (short_most < 9) ? short_most : 9);
+    end else begin
+      short_most = 64 - start;
+      lengths[short_block] = random.below(((short_most < 9) ? short_most : 9) + 1);
+    end
+    room = 64 - start - lengths[short_block] - 10 * (3 - short_block);
+    spread(random, lengths, short_block + 1, 4, random.below(room + 1));
+
+    tile    = random.chance(20) ? random.bits256() : '0;
+    tile    = put_bits(tile, 0, 4, random.below(16));
+    pointer = 1;
+    for (int unsigned j = 0; j < 4; j++) begin
+      tile    = put_sub_block(tile, random, pointer, lengths[j]);
+      pointer = pointer + lengths[j];
+    end
+    if (pointer < 64 && !random.chance(20))
+      for (int unsigned i = 4 * pointer; i < 256; i++)
+        tile[i] = 1'b0;
+
+    // The tile must hold the one fault that it was made for
+    if (format_faults(tile) != 1 || sub_block_start(tile, short_block) != start
+        || nibble_field(tile, start, 6) >= 10)
+      fail($sformatf("tile for a lone short LEN at nibble %0d has %0d faults", start, format_faults(tile)));
+    return tile;
+  endfunction
+
+  function automatic int unsigned short_length_start(input rfd_tb_random random);
+    int unsigned pick;
+    pick = random.below(54);
+    return (pick == 0) ? 1 : 10 + pick;
+  endfunction
+
+  // Kinds: short LEN, LEN that runs past nibble 64, wide groups, raw noise,
+  // and a lone short LEN
   function automatic logic [255:0] malformed_tile(input rfd_tb_random random);
     logic [255:0] tile;
     int unsigned  sub_block;
@@ -213,7 +345,7 @@ package rfd_tb_support;
 
     tile      = coded_tile(random);
     sub_block = random.below(4);
-    case (random.below(4))
+    case (random.below(5))
       0: tile = put_length(tile, sub_block, random.below(10));
       1: begin
         if (sub_block == 0)
@@ -232,7 +364,8 @@ package rfd_tb_support;
             tile[position] = 1'b1;
         end
       end
-      default: tile = random.bits256();
+      3: tile = random.bits256();
+      default: tile = short_length_tile(random, short_length_start(random));
     endcase
     return tile;
   endfunction
