@@ -105,6 +105,21 @@ export POST_CTS_TCL        = $(RFD_ROOT)/flow/post_cts.tcl
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 
+# The repair on global routes runs in the hook, with the delay cells freed
+# for hold as at the clock tree.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(RFD_ROOT)/flow/post_grt.tcl
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# The repair reads extracted wires. Timers that pick the reference register
+# of the port budgets in a session of their own read the routed port paths
+# up to 15 ps apart, so setup is repaired to that margin.
+export RFD_ECO_SETUP_MARGIN = 15
+export RFD_ECO_HOLD_MARGIN  = 2
+
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------

@@ -57,9 +57,29 @@ route: grt
 	$(FLOW) route
 	$(MAKE) -f tools/tools.mk $(FLOW_RESULTS)/5_route.def
 
-finish: route
+finish: eco
 	$(FLOW) finish
 	$(MAKE) -f tools/tools.mk $(FLOW_RESULTS)/6_final.def
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# The repair reads the router's filled result and is written back as the
+# routing stage's own, which finish and the checks then take.
+ECO_DB       = $(FLOW_RESULTS)/5_4_eco.odb
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/rfd/base
+
+.PHONY: eco
+eco: route
+	$(MAKE) --no-print-directory $(ECO_DB)
+	$(MAKE) -f tools/tools.mk $(FLOW_RESULTS)/5_route.def
+
+$(ECO_DB): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/macro_hold.tcl flow/config.mk
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
+	  || (tail -20 $(FLOW_WORK)/logs/asap7/rfd/base/5_4_eco.log; exit 1)
+	cp $(ECO_DB) $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_REPORTS)/5_4_eco_drc.rpt $(FLOW_REPORTS)/5_route_drc.rpt
 
 # ----------------------------------------------------------------------------
 # Hand-off views

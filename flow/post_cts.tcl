@@ -102,44 +102,16 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env
 
 # The macro inputs need 50 ps of hold at every corner. The platform's delay
 # cells (HB*xp67) fix that with fewer cells than buffers, so they are freed
-# for this repair alone.
+# for this repair alone. With only the LVT ones free the repair still chose
+# RVT buffers, so the RVT delay cells are freed as well.
+source $::env(RFD_ROOT)/flow/macro_hold.tcl
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_dont_use $::env(DONT_USE_CELLS)
-
-# Hold cells in front of a macro input go into the pin channel beside it.
-# The soft blockages kept the channels clear for them.
-set moved 0
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} continue
-  set macro_box [$macro getBBox]
-  foreach iterm [$macro getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    set pin_box [$iterm getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set west [expr {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax])}]
-    set net [$iterm getNet]
-    set offset 1
-    while {1} {
-      set driver ""
-      foreach candidate [$net getITerms] {
-        if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
-      }
-      if {$driver eq "" || [dict exists $before [$driver getName]]} break
-      set width [[$driver getMaster] getWidth]
-      set step [expr {round($offset * $dbu)}]
-      set x [expr {$west ? [$macro_box xMin] - $step - $width : [$macro_box xMax] + $step}]
-      $driver setLocation $x [$pin_box yMin]
-      incr moved
-      set offset [expr {$offset >= 4 ? 1 : $offset + 1}]
-      set net [[lindex [lmap term [$driver getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0] getNet]
-    }
-  }
-}
-puts "rfd post_cts: $moved hold cells of macro inputs moved into the pin channels"
+puts "rfd post_cts: [place_macro_hold_cells $before] hold cells of macro inputs moved into the pin channels"
 
 detailed_placement
 optimize_mirroring

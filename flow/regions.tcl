@@ -2,9 +2,9 @@
 # regions.tcl  Register file as one placement group
 # ============================================================================
 #
-# The register file (u_sbrf) sits in one region under the middle of the
-# window buffer, with the aligner around it and the lanes to its east under
-# the tile buffer. Other cells may share the region.
+# The register file (u_sbrf) sits in one band under the window-buffer row,
+# with the lanes below and east of it under the tile buffer. Other cells may
+# share the region.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -27,7 +27,7 @@ if {![llength $members]} {
   utl::error FLW 530 "regions: no cell of u_sbrf found"
 }
 
-# Middle of the window-buffer row
+# Extent of the window-buffer row
 set window_macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} { lappend window_macros $inst }
@@ -41,18 +41,18 @@ foreach inst $window_macros {
   set row_right [expr {max($row_right, [$box xMax])}]
   set bottom    [expr {min($bottom, [$box yMin])}]
 }
-set top    [expr {double($bottom) / $dbu - 1.0}]
-set middle [expr {double($row_left + $row_right) / 2 / $dbu}]
 
-# The whole south band high, as wide as the area needs at a density of 45 %.
-# The read data fans out to all ten window macros, and about 1,800 nets leave
-# the region. Under the east end of the row they all left westward and
-# overflowed the horizontal layers along its edge; from the middle they split
-# both ways, and the lower density leaves tracks for the nets that cross it.
-set height [expr {$top - double([$core yMin]) / $dbu - 1.0}]
-set width  [expr {$area / $density / $height}]
-set left   [expr {$middle - $width / 2}]
-set right  [expr {$middle + $width / 2}]
+# A band as wide as the row, 1 um under it, as high as the area needs at a
+# density of 45 %. Bits 40r to 40r+39 of each entry hold sample row r, which
+# the aligner writes into one quarter of the macros, so each slice of the
+# register file can sit under its own macros and the 640 read bits run
+# straight up. A band the full height of
+# the south band split two lanes across it, and their nets overflowed the
+# horizontal layers along its edges.
+set left   [expr {double($row_left) / $dbu}]
+set right  [expr {double($row_right) / $dbu}]
+set top    [expr {double($bottom) / $dbu - 1.0}]
+set height [expr {$area / $density / ($right - $left)}]
 set lower  [expr {$top - $height}]
 
 set region [odb::dbRegion_create $block u_sbrf]

@@ -259,13 +259,15 @@ proc clock_source {iterm} {
   return ""
 }
 
-# Loads of a net, seen through buffers
+# Loads of a net, seen through buffers, delay cells and inverters. Timing
+# repair puts all three on chain nets, and an inverter pair that it splits a
+# fanout with leaves the chain whole.
 proc loads_of {net} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
       set out [[$inst findITerm Y] getNet]
       if {$out ne "NULL"} { lappend found {*}[loads_of $out] }
     } else {
@@ -297,7 +299,11 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
   set clocks {}
   while {1} {
     set next [lmap load [loads_of $net] {
-      expr {[string match *BTerm* $load] || [[$load getMTerm] getName] eq "SI" ? $load : [continue]}
+      if {[string match *BTerm* $load]} {
+        expr {[string match scan_out* [$load getName]] ? $load : [continue]}
+      } else {
+        expr {[[$load getMTerm] getName] eq "SI" ? $load : [continue]}
+      }
     }]
     if {[llength $next] != 1} {
       lappend problems "chain $chain breaks after $length flops"

@@ -221,8 +221,13 @@ if {[info exists ::env(RFD_SPEF)]} {
   read_spef $::env(RFD_SPEF)
   set parasitics [file tail $::env(RFD_SPEF)]
 } else {
+  # The timer only sees the extraction through a SPEF, so it is written
+  # out and read back.
+  set spef $::env(RFD_REPORTS)/flow_check_${mode}_$corner.spef
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
   set parasitics "extracted"
 }
 set side  [expr {$corner eq "slow" ? "max" : "min"}]

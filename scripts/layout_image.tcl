@@ -3,7 +3,8 @@
 # ============================================================================
 #
 # QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl with
-# RFD_DEF and RFD_IMAGE set in the environment.
+# RFD_DEF and RFD_IMAGE set in the environment, and RFD_IMAGE_WIDTH in
+# pixels (default 1200).
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -23,4 +24,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -resolution 0.2 $::env(RFD_IMAGE)
+set width [expr {[info exists ::env(RFD_IMAGE_WIDTH)] ? $::env(RFD_IMAGE_WIDTH) : 1200}]
+set die   [[ord::get_db_block] getDieArea]
+set die_width [expr {double([$die dx]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+save_image -resolution [expr {$die_width / $width}] $::env(RFD_IMAGE)

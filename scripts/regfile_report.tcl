@@ -29,9 +29,15 @@ foreach vt {L R SL} {
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(RFD_DEF)
+
+# A routed layout, given with its SPEF, has a clock tree, so its clocks are
+# propagated and the port budgets count from the mean arrival.
+set routed [info exists ::env(RFD_SPEF)]
+set ::clock_tree_built $routed
 read_sdc $sdc
 source $platform/setRC.tcl
-if {[info exists ::env(RFD_SPEF)]} {
+if {$routed} {
+  set_propagated_clock [all_clocks]
   read_spef $::env(RFD_SPEF)
 } else {
   estimate_parasitics -placement
@@ -62,10 +68,16 @@ if {$cells == 0} {
 # Paths
 # ----------------------------------------------------------------------------
 
+# Read paths end mostly at the window-buffer macros, which are no registers
+# to the timer, so their inputs are added to the ends outside.
 set inside  {}
 set outside {}
 foreach pin [all_registers -data_pins] {
   if {[string match u_sbrf.* [get_full_name $pin]]} { lappend inside $pin } else { lappend outside $pin }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend outside {*}[get_pins -quiet -filter "direction == input" [$inst getName]/*]
 }
 set through [get_cells u_sbrf.*]
 set side [expr {$corner eq "slow" ? "max" : "min"}]

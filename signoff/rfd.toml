@@ -47,6 +47,21 @@ stage  = "layout"
 reason = "every flop is swapped for its scan twin after the floorplan and the chains are stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Fixed and unread AXI fields
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]",
+          "axi_arlen", "axi_arsize", "axi_arburst", "axi_arcache", "axi_arprot"]
+reason = "every read is one 32-byte beat of one tile, so the address is a multiple of 32 and the burst, cache and protection fields are fixed (Interface Specification, section 1.4)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_rlast", "axi_rresp[0]"]
+reason = "every read is one beat, so axi_rlast is ignored, and only axi_rresp[1] tells the error responses (2 and 3) from the good ones (Interface Specification, section 1.4)"
+
+# ----------------------------------------------------------------------------
 # Crossings between ring_clk and core_clk
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,32 @@
+..
+   ============================================================================
+   runs.rst  Table of the layout and synthesis runs
+   ============================================================================
+
+======
+Runs
+======
+
+Each run that decided something has a record beside this file. The
+following table gives the furthest stage of each run and its figures there.
+Setup is the worst slack at SS in the func mode and hold the worst at FF, in
+ps. Up to R03 the area is the synthesized cell area. From then on it is the
+area of the placed cells and macros, which the core holds at 62 % at the
+floorplan. Runs R04 to R06 were made on top of commit 54da950 with the
+changes that their records describe.
+
+===== ================ ========= ========== ========= ========== ===== ========= =========
+Run   Stage reached    WNS (ps)  TNS (ps)   Hold (ps) Overflow   DRC   Area      Commit
+===== ================ ========= ========== ========= ========== ===== ========= =========
+R01   Synthesis        -75 (1)   --         --        --         --    19,389    f5d965c
+R02   Placement        -72.8     -50,500    -5.7      --         --    17,346    --
+R03   Placement        +16.4     0          -6.9      --         --    16,415    d4f377b
+--    Global route     +8.2      0          -10.0     92         --    19,458    54da950
+R04   Detailed route   +6.9      0          +10.0     0          85    19,353    54da950
+R05   ECO, finish      +11.8 (2) 0          +9.0 (2)  1          0     19,276    54da950
+R06   Sign-off         +17.4 (2) 0          +9.0 (2)  1          0     19,276    54da950
+===== ================ ========= ========== ========= ========== ===== ========= =========
+
+(1) Synthesis' own estimate at LANES = 4.
+(2) Sign-off's timing on extracted wires. The other figures are the flow's
+own at the stage reached.
