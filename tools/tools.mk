@@ -29,7 +29,10 @@ SYNTH_SDC     ?= constraints/rfd_func.sdc
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
+STAMP_DIR           ?= build/stamps
+STAMP_INPUTS_synth   = $(RTL_FILES) $(sort $(wildcard constraints/*.sdc)) tools/synth.tcl
+
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha256
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	RFD_CONSTRAINTS=$(CURDIR)/constraints $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) \
