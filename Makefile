@@ -5,6 +5,23 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A fresh checkout gives every file a new date, so each stage depends on a
+# hash of its inputs' content. The stamp is rewritten only when the hash
+# changes, and the stage then runs again.
+STAMP_DIR := build/stamps
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMP_DIR)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
 include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk

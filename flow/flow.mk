@@ -24,11 +24,20 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	rm -f $(FLOW_RESULTS)/[1-6]_*
 	cp $< $@
 
-$(FLOW_RESULTS)/1_2_yosys.sdc: constraints/rfd_flow.sdc $(FLOW_RESULTS)/1_2_yosys.v
-	cp $< $@
+# A change to any layout script or setting restarts the layout too.
+STAMP_INPUTS_layout = $(sort $(wildcard flow/*.tcl flow/*.mk flow/*.cfg constraints/*.sdc))
 
-flow/pin_order.cfg: rtl/recifo_rfd.sv rtl/rfd_pkg.sv scripts/pin_order.tcl
-	tclsh scripts/pin_order.tcl rtl/recifo_rfd.sv rtl/rfd_pkg.sv > $@
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(STAMP_DIR)/layout.sha256 $(FLOW_RESULTS)/1_2_yosys.v
+	mkdir -p $(@D)
+	rm -f $(FLOW_RESULTS)/[2-6]_*
+	cp constraints/rfd_flow.sdc $@
+
+# The pin order is a committed file, rewritten only when its content changes.
+STAMP_INPUTS_pins = rtl/recifo_rfd.sv rtl/rfd_pkg.sv scripts/pin_order.tcl
+
+flow/pin_order.cfg: $(STAMP_DIR)/pins.sha256
+	tclsh scripts/pin_order.tcl rtl/recifo_rfd.sv rtl/rfd_pkg.sv > $(STAMP_DIR)/pin_order.cfg
+	cmp -s $(STAMP_DIR)/pin_order.cfg $@ || cp $(STAMP_DIR)/pin_order.cfg $@
 
 FLOW_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc flow/pin_order.cfg
 
@@ -75,7 +84,7 @@ eco: route
 	$(MAKE) --no-print-directory $(ECO_DB)
 	$(MAKE) -f tools/tools.mk $(FLOW_RESULTS)/5_route.def
 
-$(ECO_DB): $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/macro_hold.tcl flow/config.mk
+$(ECO_DB): $(FLOW_RESULTS)/5_3_fillcell.odb
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
 	  || (tail -20 $(FLOW_WORK)/logs/asap7/rfd/base/5_4_eco.log; exit 1)
 	cp $(ECO_DB) $(FLOW_RESULTS)/5_route.odb
