@@ -32,7 +32,7 @@ SIGNOFF_OUT  = build/signoff
 PLACED_DEF   = $(FLOW_RESULTS)/3_place.def
 FLOORPLAN_DEF = $(FLOW_RESULTS)/2_1_floorplan.def
 
-.PHONY: help lint model-test bench early checks ci signoff
+.PHONY: help lint model-test bench bench-ci early checks ci signoff
 
 help:
 	@echo "make lint         RTL lint"
@@ -41,6 +41,8 @@ help:
 	@echo "make synth        synthesis"
 	@echo "make place        floorplan and placement"
 	@echo "make route        clock tree and routing"
+	@echo "make eco          repair of the routed layout"
+	@echo "make views        hand-off views in build/views"
 	@echo "make checks       floorplan, scan, Vt and register-file reports"
 	@echo "make xsim         four-state reset simulation of the RTL"
 	@echo "make scan-sim     scan shift through every chain of the layout netlist"
@@ -70,6 +72,9 @@ model-test:
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
+bench-ci:
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench-ci
+
 # ----------------------------------------------------------------------------
 # Layout checks
 # ----------------------------------------------------------------------------
@@ -85,7 +90,12 @@ checks: place
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 
-ci: lint model-test bench early checks
+# The layout runs at full size through detailed routing and its ECO, and
+# the layout netlist is then proved equal to the RTL.
+ci: lint model-test bench-ci
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory flow-check equivalence early checks
 
-signoff: finish
+signoff: views
+	$(MAKE) --no-print-directory scan-sim xsim equivalence
 	$(SIGNOFF) run $(SIGNOFF_CFG) --out $(SIGNOFF_OUT)/rfd
