@@ -196,8 +196,9 @@ outstanding is a fabric error, and its effect is not specified.
 
 With LANES decompression lanes the block decodes LANES/4 tiles per
 ``core_clk`` cycle when ``axi_arready`` and ``win_ready`` are held at 1 and
-every read returns within the reach of 64 outstanding reads. With LANES = 4
-this is one tile, one 256-bit beat, per cycle.
+every read returns within the reach of 64 outstanding reads. The block is
+built with LANES = 3, which gives 0.75 tiles per cycle. With LANES = 4 this
+would be one tile, one 256-bit beat, per cycle.
 
 The block buffers up to 64 decoded windows and up to 128 returned tiles.
 While ``win_ready`` is held at 0, it therefore keeps issuing reads until 64

@@ -40,7 +40,8 @@ writes the window into the 64-window output buffer that feeds the MC.
 ----------------
 
 The following table gives the main figures of the block. Targets come from
-the requirements. The others are plans or estimates.
+the requirements. Measured figures come from the whole sign-off run R06
+recorded in ``runs/``.
 
 =================== ================================================ ========
 Item                Value                                            Basis
@@ -48,14 +49,19 @@ Item                Value                                            Basis
 ``core_clk``        1.475 GHz (678 ps) at SS, 0.63 V, 100 C          target
 ``ring_clk``        100 MHz, asynchronous to ``core_clk``            target
 Scan shift          200 MHz on both clocks                           target
-Lanes               ``LANES`` = 4, 2 to 4 accepted                   plan
+Lanes               ``LANES`` = 3, 2 to 4 accepted                   measured
 Throughput          ``LANES``/4 tiles per ``core_clk`` cycle         target
-Standard cells      About 82,000                                     estimate
+Standard cells      85,174 after synthesis (82,000 planned)          measured
 SRAM macros         4 fakeregfile_128x64 and 10 fakeregfile_64x64    plan
-Core area           About 25,000 um\ :sup:`2` (224 x 112 um)         plan
-SLVT share          At most 28 % of cells                            target
+Die                 243.0 x 121.5 um (29,524.5 um\ :sup:`2`)         measured
+SLVT share          At most 28 % of cells (11.3 % measured)          target
 Static IR drop      At most 2 % per rail                             target
 =================== ================================================ ========
+
+``LANES`` is 3 because the first full-size synthesis gave 112,121 cells
+with four lanes, 87,503 with three and 68,656 with two, and three is the
+value nearest the planned 82,000 cells. Each lane came to about 20,000
+cells against 11,000 in the plan.
 
 2. Units
 ========

@@ -143,7 +143,8 @@ cycle after it ends. The following table gives the runs.
      - DR-11, DR-12
 
 The throughput goal is ``LANES``/4 tiles per cycle within 5 %, that is
-``tiles_per_kcycle`` x 0.4 / ``LANES`` of at least 95 (950 at four lanes).
+``tiles_per_kcycle`` x 0.4 / ``LANES`` of at least 95, which is 713 tiles
+per 1,000 cycles at three lanes.
 
 4. Assertions
 =============
