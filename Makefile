@@ -64,7 +64,7 @@ lint:
 
 model-test:
 	mkdir -p build/model-test
-	verilator --binary --timing -j 4 -Wno-fatal --Mdir build/model-test/obj --top-module rfd_model_test \
+	verilator --binary --timing -j 4 -Wno-fatal --Mdir build/model-test/obj --top-module rfd_model_test -Itests/cases \
 	  model/rfd_model_pkg.sv tests/model/rfd_model_test.sv > build/model-test/build.log 2>&1 \
 	  || (tail -20 build/model-test/build.log; exit 1)
 	build/model-test/obj/Vrfd_model_test
