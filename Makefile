@@ -25,6 +25,7 @@ $(STAMP_DIR)/%.sha256: FORCE
 include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
+include model/model.mk
 
 SIGNOFF     ?= signoff
 SIGNOFF_CFG  = signoff/rfd.toml
@@ -61,13 +62,6 @@ lint:
 # ----------------------------------------------------------------------------
 # Verification
 # ----------------------------------------------------------------------------
-
-model-test:
-	mkdir -p build/model-test
-	verilator --binary --timing -j 4 -Wno-fatal --Mdir build/model-test/obj --top-module rfd_model_test -Itests/cases \
-	  model/rfd_model_pkg.sv tests/model/rfd_model_test.sv > build/model-test/build.log 2>&1 \
-	  || (tail -20 build/model-test/build.log; exit 1)
-	build/model-test/obj/Vrfd_model_test
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench

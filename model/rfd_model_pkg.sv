@@ -315,7 +315,6 @@ package rfd_model_pkg;
     int unsigned position;
     int          qp;
     int          scan;
-    int          limit;
 
     tile    = '0;
     qp      = qp0;
@@ -327,24 +326,14 @@ package rfd_model_pkg;
       for (int p = 0; p < 16; p++)
         level[p] = (p < keep || p == 0) ? quantize(transformed[SCAN_ROW[p]][SCAN_COL[p]], SCAN_ROW[p], SCAN_COL[p], qp) : 0;
 
-      // DC is at most 6547 at qp 0, so its 16-bit field never saturates
-      if (level[0] > 32767)
-        level[0] = 32767;
-
-      // Group widths, levels saturated to 15 bits
+      // Group widths. Levels reach 9428 at qp 0, so 15 bits always hold them.
       scan = 1;
       level_bits = 0;
       for (int g = 0; g < 4; g++) begin
         width[g] = 0;
-        for (int i = 0; i < ((g == 0) ? 3 : 4); i++) begin
-          limit = 16383;
-          if (level[scan + i] > limit)
-            level[scan + i] = limit;
-          if (level[scan + i] < -limit - 1)
-            level[scan + i] = -limit - 1;
+        for (int i = 0; i < ((g == 0) ? 3 : 4); i++)
           if (level[scan + i] != 0 && signed_width(level[scan + i]) > width[g])
             width[g] = signed_width(level[scan + i]);
-        end
         scan       = scan + ((g == 0) ? 3 : 4);
         level_bits = level_bits + width[g] * ((g == 0) ? 3 : 4);
       end
@@ -387,14 +376,14 @@ package rfd_model_pkg;
         kept    = 16;
         return tile;
       end
-    for (int keep = 15; keep >= 1; keep--)
+    qp_used = MAX_QP;
+    for (int keep = 15; keep >= 2; keep--)
       if (encode_pass(pixels, MAX_QP, keep, tile)) begin
-        qp_used = MAX_QP;
-        kept    = keep;
+        kept = keep;
         return tile;
       end
-    qp_used = MAX_QP;
-    kept    = 1;
+    void'(encode_pass(pixels, MAX_QP, 1, tile));
+    kept = 1;
     return tile;
   endfunction
 
