@@ -14,8 +14,8 @@ from the specifications, independently of the RTL. Two Murphi models check
 the fetch ordering and the decompression pipeline before their RTL is
 written. Sign-off then checks the testbench on the RTL and the netlists,
 with coverage and mutants, and project scripts check the targets
-that sign-off does not measure. Every item below is planned, and none has
-run yet.
+that sign-off does not measure. The results quoted below are those of the
+runs on commit 15355c5 and of the whole sign-off run R06 in ``runs/``.
 
 1. Reference model
 ==================
@@ -68,6 +68,17 @@ testbench test. The following table gives the two models.
        Order: windows leave in sequence. Deadlock: no credit or slot is
        lost.
 
+Both models pass, and nine seeded faults are each caught. The fetch model
+has 1,032 states at four slots and three IDs. The pipeline model has 5.25
+million states at four lanes and four credits and runs in about three
+minutes. It leaves out liveness (a credit-conservation invariant stands in),
+the window buffer's macro latency, ``win_err`` and reset. It showed that the
+register file has no slack when dispatch pops every cycle, so the aligner
+must read exactly one cycle after the last register-file write of its tile.
+The spare cycle of the lane pipeline may therefore only be spent before the
+register-file write, with the aligner moved by the same cycle, which is
+what the RTL does. The Recifo-RFD Reference Models document lists the cases that
+became tests.
 3. Testbench
 ============
 
@@ -97,50 +108,60 @@ overrides no parameter, so ``LANES`` comes from the RTL package.
 --------
 
 Each reset is tested alone, in mid-traffic, with an access in the first
-cycle after it ends. The following table gives the runs.
+cycle after it ends. One tile in twenty, in every run, is flat at 0, 1023,
+512 or another value, and the memory checks that the reference decoder
+returns the source value in every sample. The following table gives the
+runs, which all pass and take about 5 s together.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 60 26
+   :widths: 18 58 24
 
    * - Run
      - Stimulus and checks
      - Review cases
-   * - ``workload``
-     - Sustained traffic with no AXI or MC stalls, over the range of
-       widths and quantizers, flat tiles at 0 and 1023 included. Prints
-       ``FIGURE tiles_per_kcycle N`` over the steady-state window and
-       ``FIGURE lanes N``. Gives the activity for power.
+   * - ``basic``
+     - Random requests, latencies and ``win_ready``, register read-back.
      - DR-10
-   * - ``stalls``
-     - Long random ``win_ready`` and ``axi_arready`` stalls, so that the
-       output buffer fills and all 128 slots are taken.
+   * - ``stalls`` (two seeds)
+     - Long ``win_ready`` and ``axi_arready`` stalls, and a phase that fills
+       the window buffer with ``win_ready`` held at 0 and requires 192
+       reads to return.
      - DR-1
-   * - ``axi_errors``
-     - SLVERR and DECERR returns, and tiles with LEN below 10 or past
-       nibble 64. Each window that uses such a tile has ``win_err`` = 1,
-       and traffic continues.
+   * - ``errors``
+     - SLVERR and DECERR returns, malformed tiles, and a lone short LEN at
+       every start nibble that can hold a sub-block. Each window that uses
+       such a tile has ``win_err`` = 1.
      - None
-   * - ``watermark``
-     - Watermarks from 0 to the delay, the last rows of a band and of a
-       picture, slot reuse with a stale value standing, and the release
-       bounds of section 3.3.
+   * - ``gate``
+     - Watermarks from 0 to the delay, the last rows of a band, slot reuse
+       with a stale value standing, each of the 64 slots held below its
+       request's need, and the release bounds of section 3.3.
      - DR-2, DR-3, DR-4
    * - ``core_reset``
-     - ``core_rst_n`` alone in mid-traffic with reads outstanding, and a
-       request in the first cycle after reset. Checks the outputs during
-       reset, that requests wait for the next commit, and that the table is
-       rebuilt by the rotation.
-     - DR-5, DR-6, DR-7
+     - ``core_rst_n`` alone in mid-traffic with reads outstanding, resets of
+       one to seven cycles, a request in the first cycle after reset,
+       ``req_ready`` held at 0 until a commit, and a commit while the core
+       is in reset followed by ring writes.
+     - DR-5, DR-6, DR-7, DR-12, DR-13, DR-15
    * - ``ring_reset``
-     - ``ring_rst_n`` alone in mid-traffic and during a commit, and a ring
-       byte in the first cycle after reset. Traffic continues unchanged.
-     - DR-7
-   * - ``commit``
-     - Commits in mid-traffic, a commit during a handshake, and a commit
-       while ``core_rst_n`` is held, followed by ring writes. Checks that
-       each request uses the values committed before it was accepted.
-     - DR-11, DR-12
+     - ``ring_rst_n`` alone in mid-traffic and during a commit, with a ring
+       byte in the first cycle the node takes bytes again. Traffic continues
+       unchanged.
+     - DR-7, DR-14, DR-16
+   * - ``config``
+     - Register widths and unused addresses, packets for other nodes,
+       commits in mid-traffic, and pending and merged commits.
+     - DR-11
+   * - ``mixed`` (two seeds)
+     - All of the above at lower rates in one run, resets included.
+     - None
+   * - ``workload``
+     - Aligned requests with no AXI or MC stalls. Prints
+       ``FIGURE tiles_per_kcycle N`` over 3,000 cycles after a 500-cycle
+       warm-up and ``FIGURE lanes N``, and gives the activity for power.
+       It measured 750 tiles per 1,000 cycles with three lanes.
+     - None
 
 The throughput goal is ``LANES``/4 tiles per cycle within 5 %, that is
 ``tiles_per_kcycle`` x 0.4 / ``LANES`` of at least 95, which is 713 tiles
@@ -179,7 +200,13 @@ Mutants         26 of 30 over all modules, and 14 of 20 in control logic
 Equivalence     The last netlist of each CI flow is proved equal to the RTL
 =============== ============================================================
 
-A surviving mutant is answered with a better test.
+A surviving mutant is answered with a better test. Coverage reached 100 %
+of lines and 288 of 289 branches. The mutant check caught 29 of 30 drawn
+mutants and 20 of 20 in control logic. The survivor inverts the reset value
+of the commit request synchronizer's first stage, which only moves a
+core-side load by one cycle after a core reset. The interface
+specification does not time that load, so no test at the ports can show
+it.
 
 6. Project scripts
 ==================
