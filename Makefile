@@ -88,7 +88,7 @@ checks: place
 # the layout netlist is then proved equal to the RTL.
 ci: lint model-test bench-ci
 	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory flow-check equivalence early checks
+	$(MAKE) --no-print-directory -k flow-check equivalence early checks
 
 signoff: views
 	$(MAKE) --no-print-directory scan-sim xsim equivalence
