@@ -48,6 +48,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* \
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# The outline is frozen at the RTL freeze. It came from 62 % utilization of
+# the netlist that entered floorplanning: 14,315.4 um2 of cells with scan
+# flops and 3,464.4 um2 of macros, in a 2:1 die of whole rows.
+export RFD_DIE_WIDTH       = 243.000
+export RFD_DIE_HEIGHT      = 121.500
+
 # The outline, pins, macros and the register file's region are set by script.
 export PRE_FLOORPLAN_TCL   = $(RFD_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(RFD_ROOT)/flow/scan_swap.tcl

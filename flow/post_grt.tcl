@@ -30,6 +30,7 @@ unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_dont_use $::env(DONT_USE_CELLS)
 puts "rfd post_grt: [place_macro_hold_cells $before] hold cells of macro inputs moved into the pin channels"
+puts "rfd post_grt: [repair_design_holding $before] delay cells held for the repair of limits"
 
 # ----------------------------------------------------------------------------
 # Legalize and route the changed nets

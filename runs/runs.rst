@@ -12,8 +12,8 @@ following table gives the furthest stage of each run and its figures there.
 Setup is the worst slack at SS in the func mode and hold the worst at FF, in
 ps. Up to R03 the area is the synthesized cell area. From then on it is the
 area of the placed cells and macros, which the core holds at 62 % at the
-floorplan. Runs R04 to R06 were made on top of commit 54da950 with the
-changes that their records describe.
+floorplan. Runs R04 to R06 were made on top of commit 54da950, and R07 to
+R10 on top of commit cc2a0a2, with the changes that their records describe.
 
 ===== ================ ========= ========== ========= ========== ===== ========= =========
 Run   Stage reached    WNS (ps)  TNS (ps)   Hold (ps) Overflow   DRC   Area      Commit
@@ -25,6 +25,10 @@ R03   Placement        +16.4     0          -6.9      --         --    16,415   
 R04   Detailed route   +6.9      0          +10.0     0          85    19,353    54da950
 R05   ECO, finish      +11.8 (2) 0          +9.0 (2)  1          0     19,276    54da950
 R06   Sign-off         +17.4 (2) 0          +9.0 (2)  1          0     19,276    54da950
+R07   Finish, IR drop  +15.0     0          +8.3      0          0     19,282    cc2a0a2
+R08   Sign-off         +19.6 (2) 0          +8.4 (2)  0          0     19,282    cc2a0a2
+R09   Finish           +15.0     0          +8.3      0          0     --        cc2a0a2
+R10   Sign-off         +19.0 (2) 0          +8.4 (2)  0          0     19,282    cc2a0a2
 ===== ================ ========= ========== ========= ========== ===== ========= =========
 
 (1) Synthesis' own estimate at LANES = 4.

@@ -7,11 +7,13 @@
 # Prints the [power] sources of signoff/rfd.toml. Each rail has a bump site
 # every 40 um in x and y, the two rails offset by half a pitch, and the whole
 # array centred on the die. A bump feeds its rail's M9 straps wherever they
-# run under its 16 um pad, at three points on each strap.
+# run under its 16 um pad. The pad touches a strap along the whole length
+# under it, so a point is set every 1.6 um on the strap's centre line.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set pitch    40.0
 set pad      16.0
+set step     1.6
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -65,9 +67,9 @@ foreach rail {VDD VSS} {
       foreach strap [dict get $straps $rail] {
         lassign $strap strap_x low high
         if {abs($strap_x - $x) > $pad / 2} continue
-        foreach offset [list [expr {-$pad / 3}] 0 [expr {$pad / 3}]] {
-          set point_y [expr {$y + $offset}]
-          if {$point_y < $low || $point_y > $high} continue
+        for {set point_y [expr {$y - $pad / 2 + $step / 2}]} {$point_y < $y + $pad / 2} \
+            {set point_y [expr {$point_y + $step}]} {
+          if {$point_y - $step / 2 < $low || $point_y + $step / 2 > $high} continue
           lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
           set found 1
         }
@@ -76,5 +78,9 @@ foreach rail {VDD VSS} {
     }
   }
   puts "# $rail: $sites sites, [llength $points] points"
-  puts "sources.$rail = \[\n  [join $points ",\n  "],\n\]"
+  puts "sources.$rail = \["
+  foreach point $points {
+    puts "  $point,"
+  }
+  puts "\]"
 }

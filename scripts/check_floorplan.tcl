@@ -114,6 +114,13 @@ regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> die_left d
 set ratio [expr {double($die_right - $die_left) / ($die_top - $die_bottom)}]
 result outline [expr {abs($ratio - 2.0) < 0.002}] [format "die %.2f x %.2f um, ratio %.4f" \
   [expr {double($die_right - $die_left) / $def_units}] [expr {double($die_top - $die_bottom) / $def_units}] $ratio]
+set die_width  [expr {double($die_right - $die_left) / $def_units}]
+set die_height [expr {double($die_top - $die_bottom) / $def_units}]
+set frozen_width  [setting $config RFD_DIE_WIDTH]
+set frozen_height [setting $config RFD_DIE_HEIGHT]
+result frozen_outline [expr {[string is double -strict $frozen_width] && [string is double -strict $frozen_height]
+                             && abs($die_width - $frozen_width) < 0.0005 && abs($die_height - $frozen_height) < 0.0005}] \
+  [format "die %.3f x %.3f um, frozen '%s' x '%s'" $die_width $die_height $frozen_width $frozen_height]
 
 # The placed design
 read_def $::env(RFD_PLACED_DEF)

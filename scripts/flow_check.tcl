@@ -119,6 +119,22 @@ foreach log [lsort [glob -nocomplain $::env(RFD_LOGS)/*.log]] {
 }
 result flow_constraints [expr {$flow_unmatched == 0}] "$flow_unmatched unmatched names in the stage logs $first"
 
+# The shift mode holds scan_en at 1, and the constant reaches the clock
+# gates' SE pins as well as the scan flops. OpenSTA passes no rising edge
+# through a clock gate whose SE is constant, which leaves every register
+# behind a gate unclocked here, though sign-off times them. The constant is
+# therefore put on the scan flops' SE pins alone, and the gates pass their
+# clocks as in the functional mode.
+if {$mode eq "shift"} {
+  set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
+  if {![llength $scan_flops]} {
+    result scan_flops 0 "no scan flop to hold in shift"
+    finish
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
+
 set_propagated_clock [all_clocks]
 utl::redirectStringBegin
 check_setup -unconstrained_endpoints

@@ -86,232 +86,975 @@ reason = "holding copy, unchanged from the request until the acknowledge; the co
 
 # The grid is fed from the bump sites on M9, 40 um apart on each rail, and
 # not from every strap. A pad is 16 um wide, so each bump feeds the straps
-# of its rail that run under it. The outline moves with the netlist until the
-# RTL freeze, and the points are then written again.
+# of its rail that run under it. The points are written again whenever the
+# M9 straps move.
 [power]
 mode = "func"
 # Feed points written by scripts/bump_sources.tcl from 2_floorplan.def
 # (die 243.00 x 121.50 um, sites every 40.0 um per rail, 16.0 um pads).
-# VDD: 18 sites, 108 points
+# VDD: 18 sites, 480 points
 sources.VDD = [
-  ["M9", 15.080, 5.417],
-  ["M9", 15.080, 10.750],
-  ["M9", 15.080, 16.083],
-  ["M9", 7.080, 5.417],
-  ["M9", 7.080, 10.750],
-  ["M9", 7.080, 16.083],
-  ["M9", 15.080, 45.417],
-  ["M9", 15.080, 50.750],
-  ["M9", 15.080, 56.083],
-  ["M9", 7.080, 45.417],
-  ["M9", 7.080, 50.750],
-  ["M9", 7.080, 56.083],
-  ["M9", 15.080, 85.417],
-  ["M9", 15.080, 90.750],
-  ["M9", 15.080, 96.083],
-  ["M9", 7.080, 85.417],
-  ["M9", 7.080, 90.750],
-  ["M9", 7.080, 96.083],
-  ["M9", 55.080, 5.417],
-  ["M9", 55.080, 10.750],
-  ["M9", 55.080, 16.083],
-  ["M9", 47.080, 5.417],
-  ["M9", 47.080, 10.750],
-  ["M9", 47.080, 16.083],
-  ["M9", 55.080, 45.417],
-  ["M9", 55.080, 50.750],
-  ["M9", 55.080, 56.083],
-  ["M9", 47.080, 45.417],
-  ["M9", 47.080, 50.750],
-  ["M9", 47.080, 56.083],
-  ["M9", 55.080, 85.417],
-  ["M9", 55.080, 90.750],
-  ["M9", 55.080, 96.083],
-  ["M9", 47.080, 85.417],
-  ["M9", 47.080, 90.750],
-  ["M9", 47.080, 96.083],
-  ["M9", 95.080, 5.417],
-  ["M9", 95.080, 10.750],
-  ["M9", 95.080, 16.083],
-  ["M9", 87.080, 5.417],
-  ["M9", 87.080, 10.750],
-  ["M9", 87.080, 16.083],
-  ["M9", 95.080, 45.417],
-  ["M9", 95.080, 50.750],
-  ["M9", 95.080, 56.083],
-  ["M9", 87.080, 45.417],
-  ["M9", 87.080, 50.750],
-  ["M9", 87.080, 56.083],
-  ["M9", 95.080, 85.417],
-  ["M9", 95.080, 90.750],
-  ["M9", 95.080, 96.083],
-  ["M9", 87.080, 85.417],
-  ["M9", 87.080, 90.750],
-  ["M9", 87.080, 96.083],
-  ["M9", 135.080, 5.417],
-  ["M9", 135.080, 10.750],
-  ["M9", 135.080, 16.083],
-  ["M9", 127.080, 5.417],
-  ["M9", 127.080, 10.750],
-  ["M9", 127.080, 16.083],
-  ["M9", 135.080, 45.417],
-  ["M9", 135.080, 50.750],
-  ["M9", 135.080, 56.083],
-  ["M9", 127.080, 45.417],
-  ["M9", 127.080, 50.750],
-  ["M9", 127.080, 56.083],
-  ["M9", 135.080, 85.417],
-  ["M9", 135.080, 90.750],
-  ["M9", 135.080, 96.083],
-  ["M9", 127.080, 85.417],
-  ["M9", 127.080, 90.750],
-  ["M9", 127.080, 96.083],
-  ["M9", 175.080, 5.417],
-  ["M9", 175.080, 10.750],
-  ["M9", 175.080, 16.083],
-  ["M9", 167.080, 5.417],
-  ["M9", 167.080, 10.750],
-  ["M9", 167.080, 16.083],
-  ["M9", 175.080, 45.417],
-  ["M9", 175.080, 50.750],
-  ["M9", 175.080, 56.083],
-  ["M9", 167.080, 45.417],
-  ["M9", 167.080, 50.750],
-  ["M9", 167.080, 56.083],
-  ["M9", 175.080, 85.417],
-  ["M9", 175.080, 90.750],
-  ["M9", 175.080, 96.083],
-  ["M9", 167.080, 85.417],
-  ["M9", 167.080, 90.750],
-  ["M9", 167.080, 96.083],
-  ["M9", 215.080, 5.417],
-  ["M9", 215.080, 10.750],
-  ["M9", 215.080, 16.083],
-  ["M9", 207.080, 5.417],
-  ["M9", 207.080, 10.750],
-  ["M9", 207.080, 16.083],
-  ["M9", 215.080, 45.417],
-  ["M9", 215.080, 50.750],
-  ["M9", 215.080, 56.083],
-  ["M9", 207.080, 45.417],
-  ["M9", 207.080, 50.750],
-  ["M9", 207.080, 56.083],
-  ["M9", 215.080, 85.417],
-  ["M9", 215.080, 90.750],
-  ["M9", 215.080, 96.083],
-  ["M9", 207.080, 85.417],
-  ["M9", 207.080, 90.750],
-  ["M9", 207.080, 96.083],
+  ["M9", 18.080, 3.550],
+  ["M9", 18.080, 5.150],
+  ["M9", 18.080, 6.750],
+  ["M9", 18.080, 8.350],
+  ["M9", 18.080, 9.950],
+  ["M9", 18.080, 11.550],
+  ["M9", 18.080, 13.150],
+  ["M9", 18.080, 14.750],
+  ["M9", 18.080, 16.350],
+  ["M9", 18.080, 17.950],
+  ["M9", 12.080, 3.550],
+  ["M9", 12.080, 5.150],
+  ["M9", 12.080, 6.750],
+  ["M9", 12.080, 8.350],
+  ["M9", 12.080, 9.950],
+  ["M9", 12.080, 11.550],
+  ["M9", 12.080, 13.150],
+  ["M9", 12.080, 14.750],
+  ["M9", 12.080, 16.350],
+  ["M9", 12.080, 17.950],
+  ["M9", 6.080, 3.550],
+  ["M9", 6.080, 5.150],
+  ["M9", 6.080, 6.750],
+  ["M9", 6.080, 8.350],
+  ["M9", 6.080, 9.950],
+  ["M9", 6.080, 11.550],
+  ["M9", 6.080, 13.150],
+  ["M9", 6.080, 14.750],
+  ["M9", 6.080, 16.350],
+  ["M9", 6.080, 17.950],
+  ["M9", 18.080, 43.550],
+  ["M9", 18.080, 45.150],
+  ["M9", 18.080, 46.750],
+  ["M9", 18.080, 48.350],
+  ["M9", 18.080, 49.950],
+  ["M9", 18.080, 51.550],
+  ["M9", 18.080, 53.150],
+  ["M9", 18.080, 54.750],
+  ["M9", 18.080, 56.350],
+  ["M9", 18.080, 57.950],
+  ["M9", 12.080, 43.550],
+  ["M9", 12.080, 45.150],
+  ["M9", 12.080, 46.750],
+  ["M9", 12.080, 48.350],
+  ["M9", 12.080, 49.950],
+  ["M9", 12.080, 51.550],
+  ["M9", 12.080, 53.150],
+  ["M9", 12.080, 54.750],
+  ["M9", 12.080, 56.350],
+  ["M9", 12.080, 57.950],
+  ["M9", 6.080, 43.550],
+  ["M9", 6.080, 45.150],
+  ["M9", 6.080, 46.750],
+  ["M9", 6.080, 48.350],
+  ["M9", 6.080, 49.950],
+  ["M9", 6.080, 51.550],
+  ["M9", 6.080, 53.150],
+  ["M9", 6.080, 54.750],
+  ["M9", 6.080, 56.350],
+  ["M9", 6.080, 57.950],
+  ["M9", 18.080, 83.550],
+  ["M9", 18.080, 85.150],
+  ["M9", 18.080, 86.750],
+  ["M9", 18.080, 88.350],
+  ["M9", 18.080, 89.950],
+  ["M9", 18.080, 91.550],
+  ["M9", 18.080, 93.150],
+  ["M9", 18.080, 94.750],
+  ["M9", 18.080, 96.350],
+  ["M9", 18.080, 97.950],
+  ["M9", 12.080, 83.550],
+  ["M9", 12.080, 85.150],
+  ["M9", 12.080, 86.750],
+  ["M9", 12.080, 88.350],
+  ["M9", 12.080, 89.950],
+  ["M9", 12.080, 91.550],
+  ["M9", 12.080, 93.150],
+  ["M9", 12.080, 94.750],
+  ["M9", 12.080, 96.350],
+  ["M9", 12.080, 97.950],
+  ["M9", 6.080, 83.550],
+  ["M9", 6.080, 85.150],
+  ["M9", 6.080, 86.750],
+  ["M9", 6.080, 88.350],
+  ["M9", 6.080, 89.950],
+  ["M9", 6.080, 91.550],
+  ["M9", 6.080, 93.150],
+  ["M9", 6.080, 94.750],
+  ["M9", 6.080, 96.350],
+  ["M9", 6.080, 97.950],
+  ["M9", 54.080, 3.550],
+  ["M9", 54.080, 5.150],
+  ["M9", 54.080, 6.750],
+  ["M9", 54.080, 8.350],
+  ["M9", 54.080, 9.950],
+  ["M9", 54.080, 11.550],
+  ["M9", 54.080, 13.150],
+  ["M9", 54.080, 14.750],
+  ["M9", 54.080, 16.350],
+  ["M9", 54.080, 17.950],
+  ["M9", 48.080, 3.550],
+  ["M9", 48.080, 5.150],
+  ["M9", 48.080, 6.750],
+  ["M9", 48.080, 8.350],
+  ["M9", 48.080, 9.950],
+  ["M9", 48.080, 11.550],
+  ["M9", 48.080, 13.150],
+  ["M9", 48.080, 14.750],
+  ["M9", 48.080, 16.350],
+  ["M9", 48.080, 17.950],
+  ["M9", 54.080, 43.550],
+  ["M9", 54.080, 45.150],
+  ["M9", 54.080, 46.750],
+  ["M9", 54.080, 48.350],
+  ["M9", 54.080, 49.950],
+  ["M9", 54.080, 51.550],
+  ["M9", 54.080, 53.150],
+  ["M9", 54.080, 54.750],
+  ["M9", 54.080, 56.350],
+  ["M9", 54.080, 57.950],
+  ["M9", 48.080, 43.550],
+  ["M9", 48.080, 45.150],
+  ["M9", 48.080, 46.750],
+  ["M9", 48.080, 48.350],
+  ["M9", 48.080, 49.950],
+  ["M9", 48.080, 51.550],
+  ["M9", 48.080, 53.150],
+  ["M9", 48.080, 54.750],
+  ["M9", 48.080, 56.350],
+  ["M9", 48.080, 57.950],
+  ["M9", 54.080, 83.550],
+  ["M9", 54.080, 85.150],
+  ["M9", 54.080, 86.750],
+  ["M9", 54.080, 88.350],
+  ["M9", 54.080, 89.950],
+  ["M9", 54.080, 91.550],
+  ["M9", 54.080, 93.150],
+  ["M9", 54.080, 94.750],
+  ["M9", 54.080, 96.350],
+  ["M9", 54.080, 97.950],
+  ["M9", 48.080, 83.550],
+  ["M9", 48.080, 85.150],
+  ["M9", 48.080, 86.750],
+  ["M9", 48.080, 88.350],
+  ["M9", 48.080, 89.950],
+  ["M9", 48.080, 91.550],
+  ["M9", 48.080, 93.150],
+  ["M9", 48.080, 94.750],
+  ["M9", 48.080, 96.350],
+  ["M9", 48.080, 97.950],
+  ["M9", 96.080, 3.550],
+  ["M9", 96.080, 5.150],
+  ["M9", 96.080, 6.750],
+  ["M9", 96.080, 8.350],
+  ["M9", 96.080, 9.950],
+  ["M9", 96.080, 11.550],
+  ["M9", 96.080, 13.150],
+  ["M9", 96.080, 14.750],
+  ["M9", 96.080, 16.350],
+  ["M9", 96.080, 17.950],
+  ["M9", 90.080, 3.550],
+  ["M9", 90.080, 5.150],
+  ["M9", 90.080, 6.750],
+  ["M9", 90.080, 8.350],
+  ["M9", 90.080, 9.950],
+  ["M9", 90.080, 11.550],
+  ["M9", 90.080, 13.150],
+  ["M9", 90.080, 14.750],
+  ["M9", 90.080, 16.350],
+  ["M9", 90.080, 17.950],
+  ["M9", 84.080, 3.550],
+  ["M9", 84.080, 5.150],
+  ["M9", 84.080, 6.750],
+  ["M9", 84.080, 8.350],
+  ["M9", 84.080, 9.950],
+  ["M9", 84.080, 11.550],
+  ["M9", 84.080, 13.150],
+  ["M9", 84.080, 14.750],
+  ["M9", 84.080, 16.350],
+  ["M9", 84.080, 17.950],
+  ["M9", 96.080, 43.550],
+  ["M9", 96.080, 45.150],
+  ["M9", 96.080, 46.750],
+  ["M9", 96.080, 48.350],
+  ["M9", 96.080, 49.950],
+  ["M9", 96.080, 51.550],
+  ["M9", 96.080, 53.150],
+  ["M9", 96.080, 54.750],
+  ["M9", 96.080, 56.350],
+  ["M9", 96.080, 57.950],
+  ["M9", 90.080, 43.550],
+  ["M9", 90.080, 45.150],
+  ["M9", 90.080, 46.750],
+  ["M9", 90.080, 48.350],
+  ["M9", 90.080, 49.950],
+  ["M9", 90.080, 51.550],
+  ["M9", 90.080, 53.150],
+  ["M9", 90.080, 54.750],
+  ["M9", 90.080, 56.350],
+  ["M9", 90.080, 57.950],
+  ["M9", 84.080, 43.550],
+  ["M9", 84.080, 45.150],
+  ["M9", 84.080, 46.750],
+  ["M9", 84.080, 48.350],
+  ["M9", 84.080, 49.950],
+  ["M9", 84.080, 51.550],
+  ["M9", 84.080, 53.150],
+  ["M9", 84.080, 54.750],
+  ["M9", 84.080, 56.350],
+  ["M9", 84.080, 57.950],
+  ["M9", 96.080, 83.550],
+  ["M9", 96.080, 85.150],
+  ["M9", 96.080, 86.750],
+  ["M9", 96.080, 88.350],
+  ["M9", 96.080, 89.950],
+  ["M9", 96.080, 91.550],
+  ["M9", 96.080, 93.150],
+  ["M9", 96.080, 94.750],
+  ["M9", 96.080, 96.350],
+  ["M9", 96.080, 97.950],
+  ["M9", 90.080, 83.550],
+  ["M9", 90.080, 85.150],
+  ["M9", 90.080, 86.750],
+  ["M9", 90.080, 88.350],
+  ["M9", 90.080, 89.950],
+  ["M9", 90.080, 91.550],
+  ["M9", 90.080, 93.150],
+  ["M9", 90.080, 94.750],
+  ["M9", 90.080, 96.350],
+  ["M9", 90.080, 97.950],
+  ["M9", 84.080, 83.550],
+  ["M9", 84.080, 85.150],
+  ["M9", 84.080, 86.750],
+  ["M9", 84.080, 88.350],
+  ["M9", 84.080, 89.950],
+  ["M9", 84.080, 91.550],
+  ["M9", 84.080, 93.150],
+  ["M9", 84.080, 94.750],
+  ["M9", 84.080, 96.350],
+  ["M9", 84.080, 97.950],
+  ["M9", 138.080, 3.550],
+  ["M9", 138.080, 5.150],
+  ["M9", 138.080, 6.750],
+  ["M9", 138.080, 8.350],
+  ["M9", 138.080, 9.950],
+  ["M9", 138.080, 11.550],
+  ["M9", 138.080, 13.150],
+  ["M9", 138.080, 14.750],
+  ["M9", 138.080, 16.350],
+  ["M9", 138.080, 17.950],
+  ["M9", 132.080, 3.550],
+  ["M9", 132.080, 5.150],
+  ["M9", 132.080, 6.750],
+  ["M9", 132.080, 8.350],
+  ["M9", 132.080, 9.950],
+  ["M9", 132.080, 11.550],
+  ["M9", 132.080, 13.150],
+  ["M9", 132.080, 14.750],
+  ["M9", 132.080, 16.350],
+  ["M9", 132.080, 17.950],
+  ["M9", 126.080, 3.550],
+  ["M9", 126.080, 5.150],
+  ["M9", 126.080, 6.750],
+  ["M9", 126.080, 8.350],
+  ["M9", 126.080, 9.950],
+  ["M9", 126.080, 11.550],
+  ["M9", 126.080, 13.150],
+  ["M9", 126.080, 14.750],
+  ["M9", 126.080, 16.350],
+  ["M9", 126.080, 17.950],
+  ["M9", 138.080, 43.550],
+  ["M9", 138.080, 45.150],
+  ["M9", 138.080, 46.750],
+  ["M9", 138.080, 48.350],
+  ["M9", 138.080, 49.950],
+  ["M9", 138.080, 51.550],
+  ["M9", 138.080, 53.150],
+  ["M9", 138.080, 54.750],
+  ["M9", 138.080, 56.350],
+  ["M9", 138.080, 57.950],
+  ["M9", 132.080, 43.550],
+  ["M9", 132.080, 45.150],
+  ["M9", 132.080, 46.750],
+  ["M9", 132.080, 48.350],
+  ["M9", 132.080, 49.950],
+  ["M9", 132.080, 51.550],
+  ["M9", 132.080, 53.150],
+  ["M9", 132.080, 54.750],
+  ["M9", 132.080, 56.350],
+  ["M9", 132.080, 57.950],
+  ["M9", 126.080, 43.550],
+  ["M9", 126.080, 45.150],
+  ["M9", 126.080, 46.750],
+  ["M9", 126.080, 48.350],
+  ["M9", 126.080, 49.950],
+  ["M9", 126.080, 51.550],
+  ["M9", 126.080, 53.150],
+  ["M9", 126.080, 54.750],
+  ["M9", 126.080, 56.350],
+  ["M9", 126.080, 57.950],
+  ["M9", 138.080, 83.550],
+  ["M9", 138.080, 85.150],
+  ["M9", 138.080, 86.750],
+  ["M9", 138.080, 88.350],
+  ["M9", 138.080, 89.950],
+  ["M9", 138.080, 91.550],
+  ["M9", 138.080, 93.150],
+  ["M9", 138.080, 94.750],
+  ["M9", 138.080, 96.350],
+  ["M9", 138.080, 97.950],
+  ["M9", 132.080, 83.550],
+  ["M9", 132.080, 85.150],
+  ["M9", 132.080, 86.750],
+  ["M9", 132.080, 88.350],
+  ["M9", 132.080, 89.950],
+  ["M9", 132.080, 91.550],
+  ["M9", 132.080, 93.150],
+  ["M9", 132.080, 94.750],
+  ["M9", 132.080, 96.350],
+  ["M9", 132.080, 97.950],
+  ["M9", 126.080, 83.550],
+  ["M9", 126.080, 85.150],
+  ["M9", 126.080, 86.750],
+  ["M9", 126.080, 88.350],
+  ["M9", 126.080, 89.950],
+  ["M9", 126.080, 91.550],
+  ["M9", 126.080, 93.150],
+  ["M9", 126.080, 94.750],
+  ["M9", 126.080, 96.350],
+  ["M9", 126.080, 97.950],
+  ["M9", 174.080, 3.550],
+  ["M9", 174.080, 5.150],
+  ["M9", 174.080, 6.750],
+  ["M9", 174.080, 8.350],
+  ["M9", 174.080, 9.950],
+  ["M9", 174.080, 11.550],
+  ["M9", 174.080, 13.150],
+  ["M9", 174.080, 14.750],
+  ["M9", 174.080, 16.350],
+  ["M9", 174.080, 17.950],
+  ["M9", 168.080, 3.550],
+  ["M9", 168.080, 5.150],
+  ["M9", 168.080, 6.750],
+  ["M9", 168.080, 8.350],
+  ["M9", 168.080, 9.950],
+  ["M9", 168.080, 11.550],
+  ["M9", 168.080, 13.150],
+  ["M9", 168.080, 14.750],
+  ["M9", 168.080, 16.350],
+  ["M9", 168.080, 17.950],
+  ["M9", 174.080, 43.550],
+  ["M9", 174.080, 45.150],
+  ["M9", 174.080, 46.750],
+  ["M9", 174.080, 48.350],
+  ["M9", 174.080, 49.950],
+  ["M9", 174.080, 51.550],
+  ["M9", 174.080, 53.150],
+  ["M9", 174.080, 54.750],
+  ["M9", 174.080, 56.350],
+  ["M9", 174.080, 57.950],
+  ["M9", 168.080, 43.550],
+  ["M9", 168.080, 45.150],
+  ["M9", 168.080, 46.750],
+  ["M9", 168.080, 48.350],
+  ["M9", 168.080, 49.950],
+  ["M9", 168.080, 51.550],
+  ["M9", 168.080, 53.150],
+  ["M9", 168.080, 54.750],
+  ["M9", 168.080, 56.350],
+  ["M9", 168.080, 57.950],
+  ["M9", 174.080, 83.550],
+  ["M9", 174.080, 85.150],
+  ["M9", 174.080, 86.750],
+  ["M9", 174.080, 88.350],
+  ["M9", 174.080, 89.950],
+  ["M9", 174.080, 91.550],
+  ["M9", 174.080, 93.150],
+  ["M9", 174.080, 94.750],
+  ["M9", 174.080, 96.350],
+  ["M9", 174.080, 97.950],
+  ["M9", 168.080, 83.550],
+  ["M9", 168.080, 85.150],
+  ["M9", 168.080, 86.750],
+  ["M9", 168.080, 88.350],
+  ["M9", 168.080, 89.950],
+  ["M9", 168.080, 91.550],
+  ["M9", 168.080, 93.150],
+  ["M9", 168.080, 94.750],
+  ["M9", 168.080, 96.350],
+  ["M9", 168.080, 97.950],
+  ["M9", 216.080, 3.550],
+  ["M9", 216.080, 5.150],
+  ["M9", 216.080, 6.750],
+  ["M9", 216.080, 8.350],
+  ["M9", 216.080, 9.950],
+  ["M9", 216.080, 11.550],
+  ["M9", 216.080, 13.150],
+  ["M9", 216.080, 14.750],
+  ["M9", 216.080, 16.350],
+  ["M9", 216.080, 17.950],
+  ["M9", 210.080, 3.550],
+  ["M9", 210.080, 5.150],
+  ["M9", 210.080, 6.750],
+  ["M9", 210.080, 8.350],
+  ["M9", 210.080, 9.950],
+  ["M9", 210.080, 11.550],
+  ["M9", 210.080, 13.150],
+  ["M9", 210.080, 14.750],
+  ["M9", 210.080, 16.350],
+  ["M9", 210.080, 17.950],
+  ["M9", 204.080, 3.550],
+  ["M9", 204.080, 5.150],
+  ["M9", 204.080, 6.750],
+  ["M9", 204.080, 8.350],
+  ["M9", 204.080, 9.950],
+  ["M9", 204.080, 11.550],
+  ["M9", 204.080, 13.150],
+  ["M9", 204.080, 14.750],
+  ["M9", 204.080, 16.350],
+  ["M9", 204.080, 17.950],
+  ["M9", 216.080, 43.550],
+  ["M9", 216.080, 45.150],
+  ["M9", 216.080, 46.750],
+  ["M9", 216.080, 48.350],
+  ["M9", 216.080, 49.950],
+  ["M9", 216.080, 51.550],
+  ["M9", 216.080, 53.150],
+  ["M9", 216.080, 54.750],
+  ["M9", 216.080, 56.350],
+  ["M9", 216.080, 57.950],
+  ["M9", 210.080, 43.550],
+  ["M9", 210.080, 45.150],
+  ["M9", 210.080, 46.750],
+  ["M9", 210.080, 48.350],
+  ["M9", 210.080, 49.950],
+  ["M9", 210.080, 51.550],
+  ["M9", 210.080, 53.150],
+  ["M9", 210.080, 54.750],
+  ["M9", 210.080, 56.350],
+  ["M9", 210.080, 57.950],
+  ["M9", 204.080, 43.550],
+  ["M9", 204.080, 45.150],
+  ["M9", 204.080, 46.750],
+  ["M9", 204.080, 48.350],
+  ["M9", 204.080, 49.950],
+  ["M9", 204.080, 51.550],
+  ["M9", 204.080, 53.150],
+  ["M9", 204.080, 54.750],
+  ["M9", 204.080, 56.350],
+  ["M9", 204.080, 57.950],
+  ["M9", 216.080, 83.550],
+  ["M9", 216.080, 85.150],
+  ["M9", 216.080, 86.750],
+  ["M9", 216.080, 88.350],
+  ["M9", 216.080, 89.950],
+  ["M9", 216.080, 91.550],
+  ["M9", 216.080, 93.150],
+  ["M9", 216.080, 94.750],
+  ["M9", 216.080, 96.350],
+  ["M9", 216.080, 97.950],
+  ["M9", 210.080, 83.550],
+  ["M9", 210.080, 85.150],
+  ["M9", 210.080, 86.750],
+  ["M9", 210.080, 88.350],
+  ["M9", 210.080, 89.950],
+  ["M9", 210.080, 91.550],
+  ["M9", 210.080, 93.150],
+  ["M9", 210.080, 94.750],
+  ["M9", 210.080, 96.350],
+  ["M9", 210.080, 97.950],
+  ["M9", 204.080, 83.550],
+  ["M9", 204.080, 85.150],
+  ["M9", 204.080, 86.750],
+  ["M9", 204.080, 88.350],
+  ["M9", 204.080, 89.950],
+  ["M9", 204.080, 91.550],
+  ["M9", 204.080, 93.150],
+  ["M9", 204.080, 94.750],
+  ["M9", 204.080, 96.350],
+  ["M9", 204.080, 97.950],
 ]
-# VSS: 18 sites, 108 points
+# VSS: 18 sites, 480 points
 sources.VSS = [
-  ["M9", 35.080, 25.417],
-  ["M9", 35.080, 30.750],
-  ["M9", 35.080, 36.083],
-  ["M9", 27.080, 25.417],
-  ["M9", 27.080, 30.750],
-  ["M9", 27.080, 36.083],
-  ["M9", 35.080, 65.417],
-  ["M9", 35.080, 70.750],
-  ["M9", 35.080, 76.083],
-  ["M9", 27.080, 65.417],
-  ["M9", 27.080, 70.750],
-  ["M9", 27.080, 76.083],
-  ["M9", 35.080, 105.417],
-  ["M9", 35.080, 110.750],
-  ["M9", 35.080, 116.083],
-  ["M9", 27.080, 105.417],
-  ["M9", 27.080, 110.750],
-  ["M9", 27.080, 116.083],
-  ["M9", 75.080, 25.417],
-  ["M9", 75.080, 30.750],
-  ["M9", 75.080, 36.083],
-  ["M9", 67.080, 25.417],
-  ["M9", 67.080, 30.750],
-  ["M9", 67.080, 36.083],
-  ["M9", 75.080, 65.417],
-  ["M9", 75.080, 70.750],
-  ["M9", 75.080, 76.083],
-  ["M9", 67.080, 65.417],
-  ["M9", 67.080, 70.750],
-  ["M9", 67.080, 76.083],
-  ["M9", 75.080, 105.417],
-  ["M9", 75.080, 110.750],
-  ["M9", 75.080, 116.083],
-  ["M9", 67.080, 105.417],
-  ["M9", 67.080, 110.750],
-  ["M9", 67.080, 116.083],
-  ["M9", 115.080, 25.417],
-  ["M9", 115.080, 30.750],
-  ["M9", 115.080, 36.083],
-  ["M9", 107.080, 25.417],
-  ["M9", 107.080, 30.750],
-  ["M9", 107.080, 36.083],
-  ["M9", 115.080, 65.417],
-  ["M9", 115.080, 70.750],
-  ["M9", 115.080, 76.083],
-  ["M9", 107.080, 65.417],
-  ["M9", 107.080, 70.750],
-  ["M9", 107.080, 76.083],
-  ["M9", 115.080, 105.417],
-  ["M9", 115.080, 110.750],
-  ["M9", 115.080, 116.083],
-  ["M9", 107.080, 105.417],
-  ["M9", 107.080, 110.750],
-  ["M9", 107.080, 116.083],
-  ["M9", 155.080, 25.417],
-  ["M9", 155.080, 30.750],
-  ["M9", 155.080, 36.083],
-  ["M9", 147.080, 25.417],
-  ["M9", 147.080, 30.750],
-  ["M9", 147.080, 36.083],
-  ["M9", 155.080, 65.417],
-  ["M9", 155.080, 70.750],
-  ["M9", 155.080, 76.083],
-  ["M9", 147.080, 65.417],
-  ["M9", 147.080, 70.750],
-  ["M9", 147.080, 76.083],
-  ["M9", 155.080, 105.417],
-  ["M9", 155.080, 110.750],
-  ["M9", 155.080, 116.083],
-  ["M9", 147.080, 105.417],
-  ["M9", 147.080, 110.750],
-  ["M9", 147.080, 116.083],
-  ["M9", 195.080, 25.417],
-  ["M9", 195.080, 30.750],
-  ["M9", 195.080, 36.083],
-  ["M9", 187.080, 25.417],
-  ["M9", 187.080, 30.750],
-  ["M9", 187.080, 36.083],
-  ["M9", 195.080, 65.417],
-  ["M9", 195.080, 70.750],
-  ["M9", 195.080, 76.083],
-  ["M9", 187.080, 65.417],
-  ["M9", 187.080, 70.750],
-  ["M9", 187.080, 76.083],
-  ["M9", 195.080, 105.417],
-  ["M9", 195.080, 110.750],
-  ["M9", 195.080, 116.083],
-  ["M9", 187.080, 105.417],
-  ["M9", 187.080, 110.750],
-  ["M9", 187.080, 116.083],
-  ["M9", 235.080, 25.417],
-  ["M9", 235.080, 30.750],
-  ["M9", 235.080, 36.083],
-  ["M9", 227.080, 25.417],
-  ["M9", 227.080, 30.750],
-  ["M9", 227.080, 36.083],
-  ["M9", 235.080, 65.417],
-  ["M9", 235.080, 70.750],
-  ["M9", 235.080, 76.083],
-  ["M9", 227.080, 65.417],
-  ["M9", 227.080, 70.750],
-  ["M9", 227.080, 76.083],
-  ["M9", 235.080, 105.417],
-  ["M9", 235.080, 110.750],
-  ["M9", 235.080, 116.083],
-  ["M9", 227.080, 105.417],
-  ["M9", 227.080, 110.750],
-  ["M9", 227.080, 116.083],
+  ["M9", 39.080, 23.550],
+  ["M9", 39.080, 25.150],
+  ["M9", 39.080, 26.750],
+  ["M9", 39.080, 28.350],
+  ["M9", 39.080, 29.950],
+  ["M9", 39.080, 31.550],
+  ["M9", 39.080, 33.150],
+  ["M9", 39.080, 34.750],
+  ["M9", 39.080, 36.350],
+  ["M9", 39.080, 37.950],
+  ["M9", 33.080, 23.550],
+  ["M9", 33.080, 25.150],
+  ["M9", 33.080, 26.750],
+  ["M9", 33.080, 28.350],
+  ["M9", 33.080, 29.950],
+  ["M9", 33.080, 31.550],
+  ["M9", 33.080, 33.150],
+  ["M9", 33.080, 34.750],
+  ["M9", 33.080, 36.350],
+  ["M9", 33.080, 37.950],
+  ["M9", 27.080, 23.550],
+  ["M9", 27.080, 25.150],
+  ["M9", 27.080, 26.750],
+  ["M9", 27.080, 28.350],
+  ["M9", 27.080, 29.950],
+  ["M9", 27.080, 31.550],
+  ["M9", 27.080, 33.150],
+  ["M9", 27.080, 34.750],
+  ["M9", 27.080, 36.350],
+  ["M9", 27.080, 37.950],
+  ["M9", 39.080, 63.550],
+  ["M9", 39.080, 65.150],
+  ["M9", 39.080, 66.750],
+  ["M9", 39.080, 68.350],
+  ["M9", 39.080, 69.950],
+  ["M9", 39.080, 71.550],
+  ["M9", 39.080, 73.150],
+  ["M9", 39.080, 74.750],
+  ["M9", 39.080, 76.350],
+  ["M9", 39.080, 77.950],
+  ["M9", 33.080, 63.550],
+  ["M9", 33.080, 65.150],
+  ["M9", 33.080, 66.750],
+  ["M9", 33.080, 68.350],
+  ["M9", 33.080, 69.950],
+  ["M9", 33.080, 71.550],
+  ["M9", 33.080, 73.150],
+  ["M9", 33.080, 74.750],
+  ["M9", 33.080, 76.350],
+  ["M9", 33.080, 77.950],
+  ["M9", 27.080, 63.550],
+  ["M9", 27.080, 65.150],
+  ["M9", 27.080, 66.750],
+  ["M9", 27.080, 68.350],
+  ["M9", 27.080, 69.950],
+  ["M9", 27.080, 71.550],
+  ["M9", 27.080, 73.150],
+  ["M9", 27.080, 74.750],
+  ["M9", 27.080, 76.350],
+  ["M9", 27.080, 77.950],
+  ["M9", 39.080, 103.550],
+  ["M9", 39.080, 105.150],
+  ["M9", 39.080, 106.750],
+  ["M9", 39.080, 108.350],
+  ["M9", 39.080, 109.950],
+  ["M9", 39.080, 111.550],
+  ["M9", 39.080, 113.150],
+  ["M9", 39.080, 114.750],
+  ["M9", 39.080, 116.350],
+  ["M9", 39.080, 117.950],
+  ["M9", 33.080, 103.550],
+  ["M9", 33.080, 105.150],
+  ["M9", 33.080, 106.750],
+  ["M9", 33.080, 108.350],
+  ["M9", 33.080, 109.950],
+  ["M9", 33.080, 111.550],
+  ["M9", 33.080, 113.150],
+  ["M9", 33.080, 114.750],
+  ["M9", 33.080, 116.350],
+  ["M9", 33.080, 117.950],
+  ["M9", 27.080, 103.550],
+  ["M9", 27.080, 105.150],
+  ["M9", 27.080, 106.750],
+  ["M9", 27.080, 108.350],
+  ["M9", 27.080, 109.950],
+  ["M9", 27.080, 111.550],
+  ["M9", 27.080, 113.150],
+  ["M9", 27.080, 114.750],
+  ["M9", 27.080, 116.350],
+  ["M9", 27.080, 117.950],
+  ["M9", 75.080, 23.550],
+  ["M9", 75.080, 25.150],
+  ["M9", 75.080, 26.750],
+  ["M9", 75.080, 28.350],
+  ["M9", 75.080, 29.950],
+  ["M9", 75.080, 31.550],
+  ["M9", 75.080, 33.150],
+  ["M9", 75.080, 34.750],
+  ["M9", 75.080, 36.350],
+  ["M9", 75.080, 37.950],
+  ["M9", 69.080, 23.550],
+  ["M9", 69.080, 25.150],
+  ["M9", 69.080, 26.750],
+  ["M9", 69.080, 28.350],
+  ["M9", 69.080, 29.950],
+  ["M9", 69.080, 31.550],
+  ["M9", 69.080, 33.150],
+  ["M9", 69.080, 34.750],
+  ["M9", 69.080, 36.350],
+  ["M9", 69.080, 37.950],
+  ["M9", 75.080, 63.550],
+  ["M9", 75.080, 65.150],
+  ["M9", 75.080, 66.750],
+  ["M9", 75.080, 68.350],
+  ["M9", 75.080, 69.950],
+  ["M9", 75.080, 71.550],
+  ["M9", 75.080, 73.150],
+  ["M9", 75.080, 74.750],
+  ["M9", 75.080, 76.350],
+  ["M9", 75.080, 77.950],
+  ["M9", 69.080, 63.550],
+  ["M9", 69.080, 65.150],
+  ["M9", 69.080, 66.750],
+  ["M9", 69.080, 68.350],
+  ["M9", 69.080, 69.950],
+  ["M9", 69.080, 71.550],
+  ["M9", 69.080, 73.150],
+  ["M9", 69.080, 74.750],
+  ["M9", 69.080, 76.350],
+  ["M9", 69.080, 77.950],
+  ["M9", 75.080, 103.550],
+  ["M9", 75.080, 105.150],
+  ["M9", 75.080, 106.750],
+  ["M9", 75.080, 108.350],
+  ["M9", 75.080, 109.950],
+  ["M9", 75.080, 111.550],
+  ["M9", 75.080, 113.150],
+  ["M9", 75.080, 114.750],
+  ["M9", 75.080, 116.350],
+  ["M9", 75.080, 117.950],
+  ["M9", 69.080, 103.550],
+  ["M9", 69.080, 105.150],
+  ["M9", 69.080, 106.750],
+  ["M9", 69.080, 108.350],
+  ["M9", 69.080, 109.950],
+  ["M9", 69.080, 111.550],
+  ["M9", 69.080, 113.150],
+  ["M9", 69.080, 114.750],
+  ["M9", 69.080, 116.350],
+  ["M9", 69.080, 117.950],
+  ["M9", 117.080, 23.550],
+  ["M9", 117.080, 25.150],
+  ["M9", 117.080, 26.750],
+  ["M9", 117.080, 28.350],
+  ["M9", 117.080, 29.950],
+  ["M9", 117.080, 31.550],
+  ["M9", 117.080, 33.150],
+  ["M9", 117.080, 34.750],
+  ["M9", 117.080, 36.350],
+  ["M9", 117.080, 37.950],
+  ["M9", 111.080, 23.550],
+  ["M9", 111.080, 25.150],
+  ["M9", 111.080, 26.750],
+  ["M9", 111.080, 28.350],
+  ["M9", 111.080, 29.950],
+  ["M9", 111.080, 31.550],
+  ["M9", 111.080, 33.150],
+  ["M9", 111.080, 34.750],
+  ["M9", 111.080, 36.350],
+  ["M9", 111.080, 37.950],
+  ["M9", 105.080, 23.550],
+  ["M9", 105.080, 25.150],
+  ["M9", 105.080, 26.750],
+  ["M9", 105.080, 28.350],
+  ["M9", 105.080, 29.950],
+  ["M9", 105.080, 31.550],
+  ["M9", 105.080, 33.150],
+  ["M9", 105.080, 34.750],
+  ["M9", 105.080, 36.350],
+  ["M9", 105.080, 37.950],
+  ["M9", 117.080, 63.550],
+  ["M9", 117.080, 65.150],
+  ["M9", 117.080, 66.750],
+  ["M9", 117.080, 68.350],
+  ["M9", 117.080, 69.950],
+  ["M9", 117.080, 71.550],
+  ["M9", 117.080, 73.150],
+  ["M9", 117.080, 74.750],
+  ["M9", 117.080, 76.350],
+  ["M9", 117.080, 77.950],
+  ["M9", 111.080, 63.550],
+  ["M9", 111.080, 65.150],
+  ["M9", 111.080, 66.750],
+  ["M9", 111.080, 68.350],
+  ["M9", 111.080, 69.950],
+  ["M9", 111.080, 71.550],
+  ["M9", 111.080, 73.150],
+  ["M9", 111.080, 74.750],
+  ["M9", 111.080, 76.350],
+  ["M9", 111.080, 77.950],
+  ["M9", 105.080, 63.550],
+  ["M9", 105.080, 65.150],
+  ["M9", 105.080, 66.750],
+  ["M9", 105.080, 68.350],
+  ["M9", 105.080, 69.950],
+  ["M9", 105.080, 71.550],
+  ["M9", 105.080, 73.150],
+  ["M9", 105.080, 74.750],
+  ["M9", 105.080, 76.350],
+  ["M9", 105.080, 77.950],
+  ["M9", 117.080, 103.550],
+  ["M9", 117.080, 105.150],
+  ["M9", 117.080, 106.750],
+  ["M9", 117.080, 108.350],
+  ["M9", 117.080, 109.950],
+  ["M9", 117.080, 111.550],
+  ["M9", 117.080, 113.150],
+  ["M9", 117.080, 114.750],
+  ["M9", 117.080, 116.350],
+  ["M9", 117.080, 117.950],
+  ["M9", 111.080, 103.550],
+  ["M9", 111.080, 105.150],
+  ["M9", 111.080, 106.750],
+  ["M9", 111.080, 108.350],
+  ["M9", 111.080, 109.950],
+  ["M9", 111.080, 111.550],
+  ["M9", 111.080, 113.150],
+  ["M9", 111.080, 114.750],
+  ["M9", 111.080, 116.350],
+  ["M9", 111.080, 117.950],
+  ["M9", 105.080, 103.550],
+  ["M9", 105.080, 105.150],
+  ["M9", 105.080, 106.750],
+  ["M9", 105.080, 108.350],
+  ["M9", 105.080, 109.950],
+  ["M9", 105.080, 111.550],
+  ["M9", 105.080, 113.150],
+  ["M9", 105.080, 114.750],
+  ["M9", 105.080, 116.350],
+  ["M9", 105.080, 117.950],
+  ["M9", 159.080, 23.550],
+  ["M9", 159.080, 25.150],
+  ["M9", 159.080, 26.750],
+  ["M9", 159.080, 28.350],
+  ["M9", 159.080, 29.950],
+  ["M9", 159.080, 31.550],
+  ["M9", 159.080, 33.150],
+  ["M9", 159.080, 34.750],
+  ["M9", 159.080, 36.350],
+  ["M9", 159.080, 37.950],
+  ["M9", 153.080, 23.550],
+  ["M9", 153.080, 25.150],
+  ["M9", 153.080, 26.750],
+  ["M9", 153.080, 28.350],
+  ["M9", 153.080, 29.950],
+  ["M9", 153.080, 31.550],
+  ["M9", 153.080, 33.150],
+  ["M9", 153.080, 34.750],
+  ["M9", 153.080, 36.350],
+  ["M9", 153.080, 37.950],
+  ["M9", 147.080, 23.550],
+  ["M9", 147.080, 25.150],
+  ["M9", 147.080, 26.750],
+  ["M9", 147.080, 28.350],
+  ["M9", 147.080, 29.950],
+  ["M9", 147.080, 31.550],
+  ["M9", 147.080, 33.150],
+  ["M9", 147.080, 34.750],
+  ["M9", 147.080, 36.350],
+  ["M9", 147.080, 37.950],
+  ["M9", 159.080, 63.550],
+  ["M9", 159.080, 65.150],
+  ["M9", 159.080, 66.750],
+  ["M9", 159.080, 68.350],
+  ["M9", 159.080, 69.950],
+  ["M9", 159.080, 71.550],
+  ["M9", 159.080, 73.150],
+  ["M9", 159.080, 74.750],
+  ["M9", 159.080, 76.350],
+  ["M9", 159.080, 77.950],
+  ["M9", 153.080, 63.550],
+  ["M9", 153.080, 65.150],
+  ["M9", 153.080, 66.750],
+  ["M9", 153.080, 68.350],
+  ["M9", 153.080, 69.950],
+  ["M9", 153.080, 71.550],
+  ["M9", 153.080, 73.150],
+  ["M9", 153.080, 74.750],
+  ["M9", 153.080, 76.350],
+  ["M9", 153.080, 77.950],
+  ["M9", 147.080, 63.550],
+  ["M9", 147.080, 65.150],
+  ["M9", 147.080, 66.750],
+  ["M9", 147.080, 68.350],
+  ["M9", 147.080, 69.950],
+  ["M9", 147.080, 71.550],
+  ["M9", 147.080, 73.150],
+  ["M9", 147.080, 74.750],
+  ["M9", 147.080, 76.350],
+  ["M9", 147.080, 77.950],
+  ["M9", 159.080, 103.550],
+  ["M9", 159.080, 105.150],
+  ["M9", 159.080, 106.750],
+  ["M9", 159.080, 108.350],
+  ["M9", 159.080, 109.950],
+  ["M9", 159.080, 111.550],
+  ["M9", 159.080, 113.150],
+  ["M9", 159.080, 114.750],
+  ["M9", 159.080, 116.350],
+  ["M9", 159.080, 117.950],
+  ["M9", 153.080, 103.550],
+  ["M9", 153.080, 105.150],
+  ["M9", 153.080, 106.750],
+  ["M9", 153.080, 108.350],
+  ["M9", 153.080, 109.950],
+  ["M9", 153.080, 111.550],
+  ["M9", 153.080, 113.150],
+  ["M9", 153.080, 114.750],
+  ["M9", 153.080, 116.350],
+  ["M9", 153.080, 117.950],
+  ["M9", 147.080, 103.550],
+  ["M9", 147.080, 105.150],
+  ["M9", 147.080, 106.750],
+  ["M9", 147.080, 108.350],
+  ["M9", 147.080, 109.950],
+  ["M9", 147.080, 111.550],
+  ["M9", 147.080, 113.150],
+  ["M9", 147.080, 114.750],
+  ["M9", 147.080, 116.350],
+  ["M9", 147.080, 117.950],
+  ["M9", 195.080, 23.550],
+  ["M9", 195.080, 25.150],
+  ["M9", 195.080, 26.750],
+  ["M9", 195.080, 28.350],
+  ["M9", 195.080, 29.950],
+  ["M9", 195.080, 31.550],
+  ["M9", 195.080, 33.150],
+  ["M9", 195.080, 34.750],
+  ["M9", 195.080, 36.350],
+  ["M9", 195.080, 37.950],
+  ["M9", 189.080, 23.550],
+  ["M9", 189.080, 25.150],
+  ["M9", 189.080, 26.750],
+  ["M9", 189.080, 28.350],
+  ["M9", 189.080, 29.950],
+  ["M9", 189.080, 31.550],
+  ["M9", 189.080, 33.150],
+  ["M9", 189.080, 34.750],
+  ["M9", 189.080, 36.350],
+  ["M9", 189.080, 37.950],
+  ["M9", 195.080, 63.550],
+  ["M9", 195.080, 65.150],
+  ["M9", 195.080, 66.750],
+  ["M9", 195.080, 68.350],
+  ["M9", 195.080, 69.950],
+  ["M9", 195.080, 71.550],
+  ["M9", 195.080, 73.150],
+  ["M9", 195.080, 74.750],
+  ["M9", 195.080, 76.350],
+  ["M9", 195.080, 77.950],
+  ["M9", 189.080, 63.550],
+  ["M9", 189.080, 65.150],
+  ["M9", 189.080, 66.750],
+  ["M9", 189.080, 68.350],
+  ["M9", 189.080, 69.950],
+  ["M9", 189.080, 71.550],
+  ["M9", 189.080, 73.150],
+  ["M9", 189.080, 74.750],
+  ["M9", 189.080, 76.350],
+  ["M9", 189.080, 77.950],
+  ["M9", 195.080, 103.550],
+  ["M9", 195.080, 105.150],
+  ["M9", 195.080, 106.750],
+  ["M9", 195.080, 108.350],
+  ["M9", 195.080, 109.950],
+  ["M9", 195.080, 111.550],
+  ["M9", 195.080, 113.150],
+  ["M9", 195.080, 114.750],
+  ["M9", 195.080, 116.350],
+  ["M9", 195.080, 117.950],
+  ["M9", 189.080, 103.550],
+  ["M9", 189.080, 105.150],
+  ["M9", 189.080, 106.750],
+  ["M9", 189.080, 108.350],
+  ["M9", 189.080, 109.950],
+  ["M9", 189.080, 111.550],
+  ["M9", 189.080, 113.150],
+  ["M9", 189.080, 114.750],
+  ["M9", 189.080, 116.350],
+  ["M9", 189.080, 117.950],
+  ["M9", 237.080, 23.550],
+  ["M9", 237.080, 25.150],
+  ["M9", 237.080, 26.750],
+  ["M9", 237.080, 28.350],
+  ["M9", 237.080, 29.950],
+  ["M9", 237.080, 31.550],
+  ["M9", 237.080, 33.150],
+  ["M9", 237.080, 34.750],
+  ["M9", 237.080, 36.350],
+  ["M9", 237.080, 37.950],
+  ["M9", 231.080, 23.550],
+  ["M9", 231.080, 25.150],
+  ["M9", 231.080, 26.750],
+  ["M9", 231.080, 28.350],
+  ["M9", 231.080, 29.950],
+  ["M9", 231.080, 31.550],
+  ["M9", 231.080, 33.150],
+  ["M9", 231.080, 34.750],
+  ["M9", 231.080, 36.350],
+  ["M9", 231.080, 37.950],
+  ["M9", 225.080, 23.550],
+  ["M9", 225.080, 25.150],
+  ["M9", 225.080, 26.750],
+  ["M9", 225.080, 28.350],
+  ["M9", 225.080, 29.950],
+  ["M9", 225.080, 31.550],
+  ["M9", 225.080, 33.150],
+  ["M9", 225.080, 34.750],
+  ["M9", 225.080, 36.350],
+  ["M9", 225.080, 37.950],
+  ["M9", 237.080, 63.550],
+  ["M9", 237.080, 65.150],
+  ["M9", 237.080, 66.750],
+  ["M9", 237.080, 68.350],
+  ["M9", 237.080, 69.950],
+  ["M9", 237.080, 71.550],
+  ["M9", 237.080, 73.150],
+  ["M9", 237.080, 74.750],
+  ["M9", 237.080, 76.350],
+  ["M9", 237.080, 77.950],
+  ["M9", 231.080, 63.550],
+  ["M9", 231.080, 65.150],
+  ["M9", 231.080, 66.750],
+  ["M9", 231.080, 68.350],
+  ["M9", 231.080, 69.950],
+  ["M9", 231.080, 71.550],
+  ["M9", 231.080, 73.150],
+  ["M9", 231.080, 74.750],
+  ["M9", 231.080, 76.350],
+  ["M9", 231.080, 77.950],
+  ["M9", 225.080, 63.550],
+  ["M9", 225.080, 65.150],
+  ["M9", 225.080, 66.750],
+  ["M9", 225.080, 68.350],
+  ["M9", 225.080, 69.950],
+  ["M9", 225.080, 71.550],
+  ["M9", 225.080, 73.150],
+  ["M9", 225.080, 74.750],
+  ["M9", 225.080, 76.350],
+  ["M9", 225.080, 77.950],
+  ["M9", 237.080, 103.550],
+  ["M9", 237.080, 105.150],
+  ["M9", 237.080, 106.750],
+  ["M9", 237.080, 108.350],
+  ["M9", 237.080, 109.950],
+  ["M9", 237.080, 111.550],
+  ["M9", 237.080, 113.150],
+  ["M9", 237.080, 114.750],
+  ["M9", 237.080, 116.350],
+  ["M9", 237.080, 117.950],
+  ["M9", 231.080, 103.550],
+  ["M9", 231.080, 105.150],
+  ["M9", 231.080, 106.750],
+  ["M9", 231.080, 108.350],
+  ["M9", 231.080, 109.950],
+  ["M9", 231.080, 111.550],
+  ["M9", 231.080, 113.150],
+  ["M9", 231.080, 114.750],
+  ["M9", 231.080, 116.350],
+  ["M9", 231.080, 117.950],
+  ["M9", 225.080, 103.550],
+  ["M9", 225.080, 105.150],
+  ["M9", 225.080, 106.750],
+  ["M9", 225.080, 108.350],
+  ["M9", 225.080, 109.950],
+  ["M9", 225.080, 111.550],
+  ["M9", 225.080, 113.150],
+  ["M9", 225.080, 114.750],
+  ["M9", 225.080, 116.350],
+  ["M9", 225.080, 117.950],
 ]
-

@@ -1,0 +1,17 @@
+name,figure,value
+rfd,bench_lanes,3
+rfd,bench_tiles_per_kcycle,750
+rfd,cell_area_um2,15689.7
+rfd,core_area_um2,28741.8
+rfd,die_area_um2,29524.5
+rfd,excepted_endpoints,872
+rfd,exceptions,6
+rfd,hold_slack_ns,0.00839
+rfd,max_delays_ns,5.678
+rfd,period_ns,0.678
+rfd,power_mw,187.852
+rfd,setup_slack_ns,0.019019
+rfd,synth_cells,85174
+rfd,throughput_pct,100
+rfd,timed_endpoints,75182
+rfd,wire_length_um,694388
