@@ -116,9 +116,9 @@ and its state.
      - Medium
      - Registers on port paths use a D-side enable. A clock gate is used
        only where its enable comes from a register.
-     - Sign-off clocks check on the routed layout. The clock report of
-       the clock-tree stage gave at most 26.5 ps from the mean at SS.
-     - Fixed. Sign-off check not yet passed
+     - Sign-off clocks check on the routed layout. Run R10 gave 13.2 ps
+       from the mean at the port registers.
+     - Fixed. Sign-off check passes
    * - DR-9
      - About 14,000 ``core_clk`` flops fill 16 chains of about 875, and the
        400 or so ``ring_clk`` flops cannot fill a chain of that length
@@ -128,7 +128,7 @@ and its state.
        ``ring_clk`` chain holds its own domain and is shorter.
      - Floorplan check (17 chains, one clock each, balance) and the scan
        shift simulation through every chain of the placed netlist.
-     - Fixed. Both pass on the placed layout
+     - Fixed. Both pass on the routed layout of R10
    * - DR-10
      - A flat tile at sample value 1023 with qp 15 needs a 12-bit DC level.
        In the plan's format each sub-block then takes a 24-bit header and

@@ -542,12 +542,22 @@ The following table gives the layers of the power grid.
 Layers      Use
 =========== ==========================================================
 M1, M2      Standard-cell rails
-M5, M6      Straps, with M5 straps over each macro's M4 supply pins
-M8, M9      Mesh
-M9          Supply sites, 40 um pitch per rail
+M5          Straps of 0.12 um at 2.7 um pitch, and straps of 0.312 um
+            at 2.0 um pitch over each macro's M4 supply bars
+M6          Straps of 0.416 um at 5.4 um pitch, a pair inside the port
+            strip
+M7          Straps of 0.544 um at 5.4 um pitch
+M8, M9      Mesh of 2.0 um straps at 6 um pitch
+M9          Supply sites, 40 um pitch per rail, each a 16 um pad that
+            feeds its straps every 1.6 um along its length
 =========== ==========================================================
 
-Signals use M1 to M7 only.
+Signals use M1 to M7 only. The M7 straps carry the current between the M6
+straps and the mesh, and the vias between M5 and M6 are arrays of single
+cuts, because a bar cut counts as one cut in the drop analysis. The grid
+gives a static drop of 1.40 % on VDD and 1.29 % on VSS in run R10, with
+the SRAMs counted at their Liberty power plus the figures of the
+requirements.
 
 6.2 Static IR drop
 ------------------
