@@ -15,7 +15,8 @@ reported only faults that they could show with a failing case. Nine faults
 found three more (DR-10 to DR-12), which are settled in the Recifo-RFD
 Interface Specification. The interface specification then went through the
 same review, which found four faults in the resets and the commit handshake
-(DR-13 to DR-16).
+(DR-13 to DR-16). The later use of the spare lane cycle had the same review
+too (DR-17).
 
 Covering tests are named by their testbench run. The states are those of
 the runs on commit dc0ef94 and later. The following table gives each fault
@@ -203,3 +204,17 @@ and its state.
        (Interface Specification, section 6.2).
      - Run ``ring_reset``, whose master restarts after the reset.
      - Fixed in the specification. Run passes
+   * - DR-17
+     - The row transform takes the plan's spare cycle, so the last
+       sub-block is written at the end of c12 and read at c13. The
+       specification still tied the last sub-block to 10 cycles after the
+       tile register loads without saying how the cycles were counted,
+       which reads as the old 12-cycle schedule.
+     - Medium
+     - The specification now states the flags and cycles that the check
+       counts (load in c1, announcement in c11, write at the end of c12).
+       The overwrite margins and the 13-cycle limit were worked through
+       for one tile per cycle and for LANES of 2 to 4, and held.
+     - The lane's 13-cycle assertion in every run, and the pipeline model
+       with the spare cycle spent before the register-file write.
+     - Fixed in the specification. Runs pass

@@ -308,7 +308,10 @@ The checks use the schedule itself. Sub-block j of tile k must have been
 written exactly 4-j cycles before the read, and no write may reach a read
 entry in the 3-j cycles before the read, because only a later tile could
 write it then. A further check ties the announcement of the last sub-block
-to 10 cycles after the tile register loads.
+to the tile register's load. The load flag is high in c1, and the last
+sub-block is announced on the register-file write port in c11, one cycle
+before it is written at the end of c12, so the check counts 10 cycles
+between the two flags. The sub-block is readable in c13.
 
 3.4 Output buffer and credits
 -----------------------------
