@@ -106,3 +106,8 @@ max = 4
 figure = "throughput_pct"
 value = "bench_tiles_per_kcycle * 0.4 / bench_lanes"
 min = 95
+
+# Outline frozen at RTL freeze: 243.000 x 121.500 um, from 62 % starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 29524.5
