@@ -90,6 +90,30 @@ ci: lint model-test bench-ci
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory -k flow-check equivalence early checks
 
+# The project's own checks run on the same layout as the sign-off. Every
+# one runs even when another fails, and the target fails if any did.
+FINAL_DEF   = $(FLOW_RESULTS)/6_final.def
+OWN_FAILED  = $(SIGNOFF_OUT)/own_checks_failed.txt
+SPEF_slow   = SS
+SPEF_fast   = FF
+
 signoff: views
-	$(MAKE) --no-print-directory scan-sim xsim equivalence
-	$(SIGNOFF) run $(SIGNOFF_CFG) --out $(SIGNOFF_OUT)/rfd
+	mkdir -p $(SIGNOFF_OUT) && rm -f $(OWN_FAILED) && touch $(OWN_FAILED)
+	for check in scan-sim xsim equivalence checks slvt-share; do \
+	  $(MAKE) --no-print-directory $$check || echo "$$check" >> $(OWN_FAILED); done
+	$(SIGNOFF) run $(SIGNOFF_CFG) --out $(SIGNOFF_OUT)/rfd || echo "signoff" >> $(OWN_FAILED)
+	for corner in slow fast; do \
+	  $(MAKE) --no-print-directory regfile-report-$$corner || echo "regfile-report-$$corner" >> $(OWN_FAILED); done
+	@if [ -s $(OWN_FAILED) ]; then echo "failed: $$(tr '\n' ' ' < $(OWN_FAILED))"; exit 1; fi
+	@echo "signoff and own checks passed"
+
+.PHONY: slvt-share
+slvt-share:
+	tclsh scripts/slvt_share.tcl $(FINAL_DEF)
+
+# With the sign-off run's extracted parasitics of the same layout
+regfile-report-%:
+	@test -s $(SIGNOFF_OUT)/rfd/parasitics/$(SPEF_$*).spef || (echo "no $(SPEF_$*).spef in $(SIGNOFF_OUT)/rfd"; exit 1)
+	RFD_DEF=$(FINAL_DEF) RFD_CORNER=$* RFD_SPEF=$(SIGNOFF_OUT)/rfd/parasitics/$(SPEF_$*).spef \
+	  openroad -exit -no_splash scripts/regfile_report.tcl > $(SIGNOFF_OUT)/regfile_$*.log 2>&1; \
+	  status=$$?; sed -n '/^Register file/,$$p' $(SIGNOFF_OUT)/regfile_$*.log; exit $$status

@@ -6,7 +6,8 @@
 
 FLOW_WORK    ?= $(CURDIR)/build/flow
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/rfd/base
-FLOW_THREADS ?= 6
+# Pinned: the placer and router give the same layout only at the same count.
+FLOW_THREADS := 8
 FLOW_CONFIG  ?= $(CURDIR)/flow/config.mk
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
