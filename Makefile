@@ -81,6 +81,27 @@ checks: place
 	  openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Kept out of flow/, so that a change to the views leaves the layout as built.
+
+VIEWS_DIR = $(CURDIR)/build/views
+VIEWS_RUN = RFD_ROOT=$(CURDIR) RFD_DB=$(FLOW_RESULTS)/6_final.odb RFD_VIEWS=$(VIEWS_DIR)
+
+.PHONY: views
+views: finish
+	mkdir -p $(VIEWS_DIR)
+	$(VIEWS_RUN) RFD_CORNER=slow RFD_ABSTRACT=1 $(LAYOUT_EXE) -exit scripts/views.tcl > $(VIEWS_DIR)/views_slow.log 2>&1 \
+	  || (tail -5 $(VIEWS_DIR)/views_slow.log; exit 1)
+	$(VIEWS_RUN) RFD_CORNER=fast $(LAYOUT_EXE) -exit scripts/views.tcl > $(VIEWS_DIR)/views_fast.log 2>&1 \
+	  || (tail -5 $(VIEWS_DIR)/views_fast.log; exit 1)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/recifo_rfd.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/recifo_rfd.v
+	cp constraints/rfd_common.sdc constraints/rfd_func.sdc constraints/rfd_shift.sdc constraints/rfd_views.sdc $(VIEWS_DIR)/
+	cp flow/pin_order.cfg $(VIEWS_DIR)/
+
+# ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 

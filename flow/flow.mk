@@ -92,25 +92,6 @@ $(ECO_DB): $(FLOW_RESULTS)/5_3_fillcell.odb
 	cp $(FLOW_REPORTS)/5_4_eco_drc.rpt $(FLOW_REPORTS)/5_route_drc.rpt
 
 # ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-
-VIEWS_DIR = $(CURDIR)/build/views
-VIEWS_RUN = RFD_ROOT=$(CURDIR) RFD_DB=$(FLOW_RESULTS)/6_final.odb RFD_VIEWS=$(VIEWS_DIR)
-
-.PHONY: views
-views: finish
-	mkdir -p $(VIEWS_DIR)
-	$(VIEWS_RUN) RFD_CORNER=slow RFD_ABSTRACT=1 $(LAYOUT_EXE) -exit flow/views.tcl > $(VIEWS_DIR)/views_slow.log 2>&1 \
-	  || (tail -5 $(VIEWS_DIR)/views_slow.log; exit 1)
-	$(VIEWS_RUN) RFD_CORNER=fast $(LAYOUT_EXE) -exit flow/views.tcl > $(VIEWS_DIR)/views_fast.log 2>&1 \
-	  || (tail -5 $(VIEWS_DIR)/views_fast.log; exit 1)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/recifo_rfd.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/recifo_rfd.v
-	cp constraints/rfd_common.sdc constraints/rfd_func.sdc constraints/rfd_shift.sdc constraints/rfd_views.sdc $(VIEWS_DIR)/
-	cp flow/pin_order.cfg $(VIEWS_DIR)/
-
-# ----------------------------------------------------------------------------
 # Checks of the routed layout
 # ----------------------------------------------------------------------------
 
