@@ -39,29 +39,45 @@ writes the window into the 64-window output buffer that feeds the MC.
 1.2 Main figures
 ----------------
 
-The following table gives the main figures of the block. Targets come from
-the requirements. Measured figures come from the whole sign-off run R06
-recorded in ``runs/``.
+The following table gives the main figures of the block. The targets come
+from the requirements. The measured figures come from the whole sign-off
+run R10, made on the layout of commit d31212f, except the lane count, which
+the trial synthesis R01 set. Both runs are recorded in ``runs/``.
 
-=================== ================================================ ========
-Item                Value                                            Basis
-=================== ================================================ ========
-``core_clk``        1.475 GHz (678 ps) at SS, 0.63 V, 100 C          target
-``ring_clk``        100 MHz, asynchronous to ``core_clk``            target
-Scan shift          200 MHz on both clocks                           target
-Lanes               ``LANES`` = 3, 2 to 4 accepted                   measured
-Throughput          ``LANES``/4 tiles per ``core_clk`` cycle         target
-Standard cells      85,174 after synthesis (82,000 planned)          measured
-SRAM macros         4 fakeregfile_128x64 and 10 fakeregfile_64x64    plan
-Die                 243.0 x 121.5 um (29,524.5 um\ :sup:`2`)         measured
-SLVT share          At most 28 % of cells (11.3 % measured)          target
-Static IR drop      At most 2 % per rail                             target
-=================== ================================================ ========
+=================== ============================ =========================== =====
+Item                Target                       Measured                    Run
+=================== ============================ =========================== =====
+``core_clk``        1.475 GHz (678 ps) at SS,    +19.0 ps setup slack (func) R10
+                    0.63 V, 100 C
+Hold                8 ps uncertainty, FF and SS  +8.4 ps (FF), +25.3 ps (SS) R10
+``ring_clk``        100 MHz, asynchronous to     timed by sign-off, passed   R10
+                    ``core_clk``
+Scan shift          200 MHz on both clocks       +1,954.5 ps setup, +8.4 ps  R10
+                                                 hold
+Lanes               ``LANES`` from 2 to 4,       ``LANES`` = 3               R01
+                    4 planned
+Throughput          ``LANES``/4 tiles per cycle  750 tiles per 1,000 cycles  R10
+                                                 (100 %)
+Standard cells      about 82,000                 85,174 after synthesis,     R10
+                                                 102,405 routed
+SRAM macros         4 fakeregfile_128x64 and     14, placed in one row       R10
+                    10 fakeregfile_64x64
+Die                 2:1, long edge north         243.000 x 121.500 um        R10
+                                                 (29,524.5 um\ :sup:`2`)
+Utilization         62 % at the floorplan        61.77 %                     R10
+SLVT share          at most 28 % of cells        10.2 %                      R10
+Power, TT           not limited                  187.9 mW, an estimate       R10
+Static IR drop, TT  at most 2 % per rail         1.40 % VDD, 1.29 % VSS      R10
+=================== ============================ =========================== =====
+
+The routed cell count leaves out tap and fill cells. The power and the IR
+drop are estimates, because the SRAMs are counted at the power of abstract
+models (section 6.3).
 
 ``LANES`` is 3 because the first full-size synthesis gave 112,121 cells
 with four lanes, 87,503 with three and 68,656 with two, and three is the
-value nearest the planned 82,000 cells. Each lane came to about 20,000
-cells against 11,000 in the plan.
+value nearest the planned 82,000 cells (R01). Each lane came to about
+19,700 cells against 11,000 in the plan.
 
 2. Units
 ========
@@ -443,95 +459,217 @@ and are tied off in the RTL.
 5. Floorplan
 ============
 
-5.1 Outline
------------
+5.1 Outline and utilization
+---------------------------
 
-The die is a 2:1 rectangle with its long edge north. The core area is the
-standard-cell area of the netlist that enters floorplanning, scan flops
-included, plus the macro area, at a utilization of 62 %::
+The die is a 2:1 rectangle with its long edge north, and the core lies
+1.08 um (four rows) inside it on every side. The outline was frozen at RTL
+freeze, sized for a starting utilization of 62 % of the netlist that entered
+floorplanning. The following table gives the areas of that netlist, with
+each of its 17,760 flops counted as its scan twin.
 
-   A_core = (A_cells + A_macros) / 0.62
-   A_macros = 10 x 8.36 x 28.0 + 4 x 8.36 x 33.6 = 3,465 um2
-   width = sqrt(2 x A_core),  height = width / 2
+==================== ================================ ===================
+Part                 Composition                      Area (um\ :sup:`2`)
+==================== ================================ ===================
+Standard cells       85,174 cells                     14,315.4
+Window-buffer macros 10 x 8.36 x 28.0 um              2,340.8
+Tile-buffer macros   4 x 8.36 x 33.6 um               1,123.6
+Total                                                 17,779.8
+==================== ================================ ===================
 
-The plan's example is about 12,000 um\ :sup:`2` of cells, which gives
-(12,000 + 3,465) / 0.62 = 24,944 um\ :sup:`2`. Rounded to 224 x 112 um this
-is 25,088 um\ :sup:`2`. The measured cell area of the first netlist with scan
-replaces this example, and the outline is fixed at RTL freeze.
+A die of width W has a core of (W - 2.16) x (W/2 - 2.16) um. Its height
+must be a whole number of 0.27 um rows, so W is a multiple of 0.54 um. The
+outline follows as below::
+
+   A_core      = 17,779.8 / 0.62 = 28,677.1 um2
+   (W - 2.16) x (W/2 - 2.16) = 28,677.1 um2, so W = 242.73 um
+   W           = 450 x 0.54 = 243.000 um, H = 121.500 um
+   die         = 29,524.5 um2
+   core        = 240.84 x 119.34 um = 28,741.8 um2, 442 rows of 4,460 sites
+   utilization = 17,779.8 / 28,741.8 = 61.86 %
+
+243.000 um is the smallest such width that keeps the utilization at or
+below 62 %. The next smaller one, 242.46 um, would give 62.14 %.
+
+The floorplan script reports the 61.86 % above, from the netlist as it is
+read. The floorplan check measures the floorplan as written, after the
+floorplan's repair has removed 337 buffers of synthesis and added 938 tie
+cells, which leaves 14,290.0 um\ :sup:`2` of standard cells (counts from
+R11, the clean rebuild of commit b4ade9c). The check measured 61.77 % in
+R10, inside its band of one point around 62 %, and this is the utilization
+of the block at the floorplan.
+
+The clock tree, the timing repair and the hold cells are added later.
+Sign-off counted 15,689.7 um\ :sup:`2` of standard cells in the routed
+block of R10, tap and fill cells not counted. With the macros they take
+66.6 % of the core, and 9,588 um\ :sup:`2` (33.4 %) is left to the halos,
+the pin channels, the tap and fill cells and any further repair.
 
 5.2 North band
 --------------
 
-The north band is about 42 um high: a 6 um port strip along the edge, the
-33.6 um height of the tile-buffer macros, and about 2.4 um to the first
-standard-cell rows. The port strip holds the ``win_`` output registers and
-the port buffers.
+The north band holds a port strip along the north edge and, below it, one
+row of the 14 macros. From the die edge down it takes the 1.08 um core
+margin, the 6.0 um port strip, the macros and their 1 um halo, which is
+41.8 um over the tile buffer (33.6 um macros) and 36.1 um over the window
+buffer (28.0 um macros). The port strip holds the ``win_`` output registers
+(638 of the 640 data bits in R11) and the port buffers.
 
-Below the strip one row holds the 14 macros. The ten output-buffer macros
-(8.36 x 28.0 um) sit under the ``win_`` pins and the four tile-buffer macros
-(8.36 x 33.6 um) under the ``axi_`` R pins. All macro pins are on the
-macro's west edge on M4. The macros are placed in mirrored pairs, so that
-the pin edges of a pair face one channel of at least 4 um, and the pairs
-stand back to back. The channel also holds the hold buffers of the macro
-inputs. The following table gives the width of the macro row.
+The pin and macro scripts share one plan of the band in columns from west
+to east, with 1 um kept free at each end of the core. The following table
+gives the columns.
 
-=============== ====== ========================= ================
-Group           Macros Width                     Total
-=============== ====== ========================= ================
-Output buffer   10     10 x 8.36 + 5 x 4.0 um    103.6 um
-Tile buffer     4      4 x 8.36 + 2 x 4.0 um     41.4 um
-Row             14                               145.0 um
-=============== ====== ========================= ================
+========================= ================================== ==========
+Column                    Composition                        Width (um)
+========================= ================================== ==========
+Request pins              48 x 0.144                              6.912
+Window-buffer row         10 x 8.36 + 5 x 6.0 + 4 x 2.0         121.600
+Tile-buffer row           4 x 8.36 + 2 x 6.0 + 1 x 2.0           47.440
+AXI address and           144 x 0.144                            20.736
+watermark pins
+Ends                      2 x 1.0                                 2.000
+Gaps between columns      3 x 14.051                             42.152
+Core width                                                      240.840
+========================= ================================== ==========
 
-This leaves about 79 um of the 224 um edge for the request logic at the west
-end and the fetch logic at the east end.
+The plan has 42.15 um to spare on the core width, and the gaps share it
+equally. The script stops with an error when the spare width would be
+negative.
+
+Each pair of macros faces one pin channel of 6.0 um. The west macro of a
+pair is mirrored, so that the pins of both, which lie on M4 along each
+macro's west edge, face the channel. Pairs stand back to back 2.0 um
+apart. Soft blockages keep logic out of the channels, which hold the hold
+buffers of the macro inputs. Each macro is then moved by up to three
+sites (0.162 um) so that an M5 track crosses the middle of its pin column
+(R05). The following table gives the row as placed in R11.
+
+============== ==================== ==================== ============ ============
+Group          x (um)               y (um)               Pin channel  Back to back
+============== ==================== ==================== ============ ============
+Window buffer  23.058 to 144.818    86.400 to 114.400    5.84 to      1.79 to
+                                                         6.17 um      2.12 um
+Tile buffer    158.706 to 206.162   80.736 to 114.336    6.11 um      1.79 um
+============== ==================== ==================== ============ ============
+
+The floorplan check requires at least 4 um in each pin channel, so the
+narrowest channel keeps 1.84 um of margin. The macro tops lie 6.02 um
+(window buffer) and 6.08 um (tile buffer) under the core edge, inside the
+check's 6.0 +/- 0.3 um.
+
+Standard-cell rows continue beside the macro row outside the halos. The
+following table gives their width in R11.
+
+============================== ===================== ==========
+Space                          x (um)                Width (um)
+============================== ===================== ==========
+West of the window buffer      1.08 to 22.06              20.98
+Between the two buffers        145.82 to 157.71           11.89
+East of the tile buffer        207.16 to 241.92           34.76
+============================== ===================== ==========
 
 5.3 South band
 --------------
 
-The south band, about 70 um high, is placed from west to east as follows.
+The south band is the core below the macro row, 84.3 um high under the
+window buffer and 78.7 um under the tile buffer. Only the register file
+is constrained there. Its cells stay in a band as wide as the window-buffer
+row and 1 um under it, whose height holds them at 45 % density. In R11 the
+register file held 1,480 um\ :sup:`2` of cells at the floorplan, which
+gives the following band::
 
-- The ring node and the reset registers at the west edge.
-- The register file, as one placement group, and the aligner under the
-  output buffer.
-- The lanes beside the register file and under the tile buffer.
-- The request gate, the watermark table, the address pipeline and the fetch
-  tracker at the east end, under the ``axi_`` AR and ``wm_`` pins.
+   height = 1,480 um2 / 0.45 / 121.77 um = 27.0 um
+   band   = x 23.06 to 144.83 um, y 58.32 to 85.32 um
 
-The request FIFO sits at the north-west corner and forwards requests east
-over two pipeline stages. Data therefore flows in a U. It enters with the AXI
-returns in the north-east, goes down into the lanes, west to the register
-file and the aligner, and up into the output buffer under the window pins.
+Bits 40r to 40r+39 of each entry hold sample row r, which goes into one
+quarter of the window-buffer macros, so each slice of the register file lies
+under its own macros and the 640 read bits run straight up (R04).
+
+The placer puts every other unit. The following table gives where it put
+them in R11, after detailed placement, as the range from the 10th to the
+90th percentile of each unit's cells in x and in y. The aligner is not kept
+as a level of its own in the netlist.
+
+=============================== ======= ================== ==================
+Unit                            Cells   x (um)             y (um)
+=============================== ======= ================== ==================
+Lane 2 (``g_lane[2]``)          16,996  4.5 to 125.3       5.4 to 99.9
+Lane 0 (``g_lane[0]``)          17,273  44.6 to 124.9      8.1 to 43.2
+Register file (``u_sbrf``)      5,861   33.5 to 135.3      60.5 to 82.3
+Output buffer (``u_obuf``)      9,560   36.2 to 151.5      49.1 to 116.9
+Lane 1 (``g_lane[1]``)          17,133  145.4 to 190.6     8.4 to 64.5
+Dispatch (``u_disp``)           450     161.0 to 204.2     35.4 to 77.8
+Tile buffer (``u_tbuf``)        512     168.2 to 196.5     94.8 to 115.8
+Ring node (``u_cfg``)           1,705   192.6 to 203.5     44.8 to 75.1
+Reset registers (``u_reset``)   14      115.0 to 193.2     47.0 to 78.8
+Request gate (``u_gate``)       5,291   206.8 to 236.4     53.5 to 106.9
+Fetch tracker (``u_fetch``)     6,586   204.5 to 237.5     7.8 to 53.2
+Watermark table (``u_wm``)      2,319   210.2 to 237.7     92.3 to 117.5
+Repair and port buffers         9,127   17.4 to 217.6      17.8 to 119.6
+=============================== ======= ================== ==================
+
+Data therefore flows in a U. It enters with the AXI returns at the tile
+buffer in the north-east, goes down into the lanes, west to the register
+file and up into the output buffer under the window pins. The request pins
+are at the north-west corner, but the request gate was placed at the east
+end and its pin registers beside the tile buffer (x = 145 to 203 um), so
+the request inputs cross the window-buffer row on port buffers. The ring
+node and the reset registers were placed in the middle and east of the
+band, away from their pins on the west edge.
 
 5.4 Pins
 --------
 
-The wide interfaces are placed on the north edge from west to east in the
-order request, window, AXI, watermarks, with bits ascending from west to
-east inside each bus. The order matches the pin order of the MC unit and
-the fabric stop and is recorded in the pin-order file. Inside the AXI group
-the R channel lies west of the AR channel, which puts the R pins over the
-tile buffer and the AR pins next to the fetch tracker (plan). The fabric
-stop's pin order must agree. Clocks, resets, the ring and scan are placed on
-the west edge. The following table counts the signal pins from the
-Interface Specification, section 1.
+The wide interfaces are on the north edge, from west to east in the order
+request, window, AXI read, AXI address and watermarks, with bits ascending
+from west to east inside each bus. The order matches the pin order of the
+MC unit and the fabric stop, and is recorded in the pin-order file, which a
+script writes from the RTL port list. The AXI read pins stand over the
+tile-buffer macros and the AXI address pins east of them, and the fabric
+stop's pin order must agree. Clocks, resets, the ring and scan are on the
+west edge. The following table counts the signal pins from the Interface
+Specification, section 1.
 
 ================ ====== =====================================================
 Interface        Pins   Composition
 ================ ====== =====================================================
 MC request       48     valid, ready, 4 + 1 + 2 + 2 + 11 + 11 + 3 + 4 + 8
 Window           652    valid, ready, 640 data, 8 tag, last, err
-AXI4 AR          68     valid, ready, 40 + 6 + 8 + 3 + 2 + 4 + 3
 AXI4 R           267    valid, ready, 256 data, 6 ID, 2 response, last
+AXI4 AR          68     valid, ready, 40 + 6 + 8 + 3 + 2 + 4 + 3
 Watermarks       76     4 + 4 + 16 + 52
 North edge       1,111
 West edge        57     2 clocks, 2 resets, ring 18, scan 35
 ================ ====== =====================================================
 
-Across the 224 um north edge, 1,111 pins need an average pitch of 0.20 um.
-On M5, the vertical pin layer of the platform with a 48 nm track pitch, this
-is one pin on every fourth track (0.192 um), and the pins then take 213 um
-of the edge.
+North pins are M5 shapes of 0.024 x 0.240 um at the die edge and west pins
+M4 shapes of 0.240 x 0.024 um, each on a routing track of its layer (48 nm
+pitch). The window and AXI read pins are spread evenly over the width of
+their macro row and snapped to the tracks, so they fall three or four
+tracks apart. The other north groups are three tracks (0.144 um) apart. The
+following table gives the pins as placed in R11.
+
+==================== ====== ===== ======================= =====================
+Group                Pins   Layer Span (um)               Pitch (um)
+==================== ====== ===== ======================= =====================
+Request              48     M5    x = 2.076 to 8.844      0.144
+Window               652    M5    x = 23.052 to 144.636   0.144 or 0.192,
+                                                          mean 0.187
+AXI read             267    M5    x = 158.700 to 206.124  0.144 or 0.192,
+                                                          mean 0.178
+AXI address          68     M5    x = 220.188 to 229.836  0.144
+Watermarks           76     M5    x = 229.980 to 240.780  0.144
+Ring, reset, clock   22     M4    y = 75.852 to 60.732    0.48 (ring)
+Scan                 35     M4    y = 58.764 to 42.444    0.48
+==================== ====== ===== ======================= =====================
+
+The north pins take 196.4 um of the 243.0 um edge. The other 46.6 um are
+the three gaps of 14.06 to 14.21 um between the column groups and 2.1 to
+2.2 um at each corner. At the densest pitch used, 0.144 um, the 1,111 pins
+would need 159.8 um (1,110 x 0.144 um), so the 238.84 um between the 1 um
+end margins of the core leave 79.0 um, room for about 548 more pins. On the
+west edge the 57 pins take 33.4 um of 121.5 um, and ``core_clk`` lies
+18 nm from the middle of the edge.
 
 6. Power
 ========
@@ -539,39 +677,91 @@ of the edge.
 6.1 Grid
 --------
 
-The following table gives the layers of the power grid.
+The grid runs from the M1 and M2 rails of the cell rows to a mesh on M8 and
+M9, whose M9 straps are the block's supply pins. Each VDD strap has a VSS
+strap beside it. The following table gives the layers, with pitches per
+rail.
 
-=========== ==========================================================
-Layers      Use
-=========== ==========================================================
-M1, M2      Standard-cell rails
-M5          Straps of 0.12 um at 2.7 um pitch, and straps of 0.312 um
-            at 2.0 um pitch over each macro's M4 supply bars
-M6          Straps of 0.416 um at 5.4 um pitch, a pair inside the port
-            strip
-M7          Straps of 0.544 um at 5.4 um pitch
-M8, M9      Mesh of 2.0 um straps at 6 um pitch
-M9          Supply sites, 40 um pitch per rail, each a 16 um pad that
-            feeds its straps every 1.6 um along its length
-=========== ==========================================================
+=========== ========== ========== ==============================================
+Layer       Width (um) Pitch (um) Use
+=========== ========== ========== ==============================================
+M1, M2      0.018      0.54       Standard-cell rails
+M5          0.12       2.7        Core straps, one or two pairs in each macro
+                                  pin channel
+M5          0.312      2.0        Over each macro across its M4 supply bars,
+                                  symmetric about its centre
+M6          0.416      5.4        Horizontal straps, a pair inside the port
+                                  strip
+M7          0.544      5.4        Vertical straps that join M6 to M8
+M8          2.0        6.0        Horizontal mesh
+M9          2.0        6.0        Vertical mesh and supply pins
+=========== ========== ========== ==============================================
 
-Signals use M1 to M7 only. The M7 straps carry the current between the M6
-straps and the mesh, and the vias between M5 and M6 are arrays of single
-cuts, because a bar cut counts as one cut in the drop analysis. The grid
-gives a static drop of 1.40 % on VDD and 1.29 % on VSS in run R10, with
-the SRAMs counted at their Liberty power plus the figures of the
-requirements.
+Each rail has 40 M9 straps, from x = 6.08 to 240.08 um for VDD and from
+x = 3.08 to 237.08 um for VSS (R11).
 
-6.2 Static IR drop
-------------------
+Signals use M1 to M7 only. Each macro bar has five V4 cuts to each M5 strap
+over it. The vias between M5 and M6 are arrays of single cuts, 12 on a core
+strap and 30 on a macro strap, because the drop analysis counts a bar cut
+as one cut (R07). M8 and M9 are at the deck's largest width of 2 um, with
+the 1 um spacing that wide metal needs.
 
-Static IR drop is held to 2 % per rail at the TT corner (14 mV at 0.70 V)
-with the workload's activity. The grid is fed from sites on M9 at 40 um
-pitch per rail, about 15 sites per rail on a 224 x 112 um block, rather than
-from each strap. The macros are counted at 1.8 mW per fakeregfile_128x64
-and 1.1 mW per fakeregfile_64x64, 18.2 mW for all 14. These are estimates
-from the abstract models. The drop of the chip's grid above the block adds
-to this budget.
+6.2 Supply sites
+----------------
+
+The chip's bumps feed the block on M9, at sites 40 um apart in x and in y
+on each rail. The sites of the two rails interleave on a 20 um grid, VDD
+where both indices are even and VSS where both are odd, and the array is
+centred on the die. With 16 um pads the die takes the following grid::
+
+   columns = floor((243.0 - 16) / 20) + 1 = 12
+   rows    = floor((121.5 - 16) / 20) + 1 = 6
+   VDD at x = 11.5 + 40i, y = 10.75 + 40j   (i = 0 to 5, j = 0 to 2)
+   VSS at x = 31.5 + 40i, y = 30.75 + 40j
+
+Each rail thus has 18 sites. The outer pads stand 3.5 um inside the west
+and east edges and 2.75 um inside the south and north edges. A pad feeds
+each M9 strap of its rail that runs under it, along the whole 16 um, so
+the feed points given to sign-off lie every 1.6 um on the strap's centre
+line. A pad covers three straps of its rail at 12 sites and two at 6 sites,
+so each rail has 12 x 30 + 6 x 20 = 480 feed points on 16 of its 40 M9
+straps. The points are written again from the floorplan whenever the M9
+straps move.
+
+6.3 Static IR drop and power
+----------------------------
+
+Static IR drop is limited to 2 % of the supply per rail at the TT corner,
+14.0 mV at 0.70 V, with the workload's activity in the func mode. The
+following table gives the drop in the whole sign-off run R10.
+
+===== ================= ============= ================= ==================
+Rail  Drop              Limit         Headroom          Worst point
+===== ================= ============= ================= ==================
+VDD   9.79 mV, 1.40 %   14.0 mV, 2 %  4.21 mV, 0.60 %   u_obuf.g_ram[3],
+                                                        (66.3, 100.3) um
+VSS   9.03 mV, 1.29 %   14.0 mV, 2 %  4.97 mV, 0.71 %   u_obuf.g_ram[5],
+                                                        (91.0, 100.3) um
+===== ================= ============= ================= ==================
+
+The block thus keeps 30 % of the budget on VDD and 36 % on VSS. R07 built
+the same grid with the same feed points and gave the same drops. Its
+analysis put the peaks on the window-buffer macros' own M4 bars and M5
+straps, between the middle of a bar, where the analysis feeds the macro,
+and the straps 1 um on either side. The cells of the port strip reached
+7.0 mV on VDD and 3.8 mV on VSS, and the cells below y = 60 um stayed
+under 3 mV. The drop of the chip's grid between the bumps and the block's
+M9 adds to these figures, so the chip's budget for each rail must cover the
+sum. Current density was not checked.
+
+The drop rests on 187.9 mW at TT in R10, of which the 14 macros draw
+132.1 mW. Both are estimates, because the kit's fakeregfile macros are
+abstract models with no characterized power. Sign-off counts each macro at
+its Liberty power at the workload's activity, 8.1 to 8.2 mW (R07), plus the
+figure that the requirements give for IR analysis, 1.8 mW for each
+fakeregfile_128x64 and 1.1 mW for each fakeregfile_64x64 (18.2 mW for all
+14). The requirements took these figures from the same abstract models, so
+they are planning estimates and not measurements.
 
 7. Threshold voltages
 =====================
