@@ -14,8 +14,7 @@ corner. Reference frames are stored at a fixed 2.5:1 ratio, with each 16x4
 tile of one 10-bit 4:2:0 plane coded in 256 bits, so the address of a tile
 follows from its position. Ports, formats, registers and reset behaviour are
 specified in the Recifo-RFD Interface Specification and are not repeated
-here. Figures marked as plans or estimates will be replaced by measured
-figures from the implementation.
+here. Each measured figure names the run that made it.
 
 1. Overview
 ===========
@@ -23,18 +22,20 @@ figures from the implementation.
 1.1 Data flow
 -------------
 
-A window request from the motion-compensation (MC) unit enters the request
-FIFO at the north-west corner of the block. The request gate holds it until
-the source core's watermark, less the deblocking delay, covers all the tile
-rows that it touches. The gate then expands the request into tiles and
-computes the address of each tile. The fetch tracker issues one single-beat
-AXI4 read per tile, with up to 64 reads outstanding, and lands the returns in
-a 128-tile buffer. Dispatch reads one landed tile per cycle, in sequence
-order, into one of the decompression lanes. A lane parses one 4x4 sub-block
-per cycle, dequantizes it, applies the inverse transform and writes the
-160-bit result into the sub-block register file. The aligner reads four
-sub-blocks per cycle to form each 16x4 window at any 4-sample offset, and
-writes the window into the 64-window output buffer that feeds the MC.
+A window request from the motion-compensation (MC) unit enters on the
+request pins at the north-west corner of the block and is carried to the
+request gate, which was placed at the east end (section 5.3). The gate
+queues the request and holds it until the source core's watermark, less the
+deblocking delay, covers all the tile rows that it touches. The gate then
+expands the request into tiles and computes the address of each tile. The
+fetch tracker issues one single-beat AXI4 read per tile, with up to 64 reads
+outstanding, and lands the returns in a 128-tile buffer. Dispatch reads one
+landed tile per cycle, in sequence order, into one of the decompression
+lanes. A lane parses one 4x4 sub-block per cycle, dequantizes it, applies
+the inverse transform and writes the 160-bit result into the sub-block
+register file. The aligner reads four sub-blocks per cycle to form each 16x4
+window at any 4-sample offset, and writes the window into the 64-window
+output buffer that feeds the MC.
 
 1.2 Main figures
 ----------------
@@ -86,31 +87,55 @@ value nearest the planned 82,000 cells (R01). Each lane came to about
 -------------
 
 The block is divided into the units in the following table. The cell counts
-are the plan that the first synthesis will replace.
+are taken by instance name from the synthesis netlist and the routed layout
+of R11, which are those of R10. The 14 macros and the 97,983 tap, fill and
+decap cells are not counted.
 
-============ ========================================================= =======
-Unit         Function                                                  Cells
-============ ========================================================= =======
-rfd_cfg      Ring node on ``ring_clk``, configuration registers,       2k
-             holding copy, commit handshake and core-side shadows
-rfd_wm       Watermark table of 4 cores by 16 slots, inputs            3k
-             registered at the pins
-rfd_gate     Request FIFO, head-of-line release, expansion into        5k
-             tiles and windows, two-stage address pipeline
-rfd_fetch    AR issue with 64 IDs, 128 slots, R landing, release       4k
-             to dispatch in sequence order
-rfd_tbuf     Four fakeregfile_128x64 side by side, one 256-bit tile    macros
-             per address
-rfd_disp     Tile-buffer read issue, lane selection, output-buffer     1k
-             credits. The only stall point
-rfd_lane     Parse, unpack, dequantize, inverse transform, clip and    11k
-             register-file write, one instance per lane                each
-rfd_sbrf     16 x 160-bit register file in flops, ``LANES`` write      16k
-             ports and four read ports
-rfd_align    Four reads per cycle, window at offset 0, 4, 8 or 12      3k
-rfd_obuf     Ten fakeregfile_64x64 as a 64-window FIFO and a           3k
-             registered output stage
-============ ========================================================= =======
+========= ========= ============================================ ========= =======
+Module    Instance  Function                                     Synthesis Routed
+========= ========= ============================================ ========= =======
+rfd_reset u_reset   Reset pin registers, reset stages and one           15      14
+                    copy per unit
+rfd_cfg   u_cfg     Ring node on ``ring_clk``, configuration         1,707   1,704
+                    registers, holding copy, commit handshake
+                    and core-side shadows
+rfd_wm    u_wm      Watermark table of 4 cores by 16 slots,          2,330   2,319
+                    inputs registered at the pins
+rfd_gate  u_gate    Pin registers, request queue, head-of-line       5,338   5,277
+                    release, expansion into tiles, address
+                    pipeline
+rfd_fetch u_fetch   Tile queue, AR issue with 64 IDs, 128 slots,     6,643   6,582
+                    R landing, release to dispatch in sequence
+                    order
+rfd_tbuf  u_tbuf    Four fakeregfile_128x64 side by side, one          256     512
+                    256-bit tile per address
+rfd_disp  u_disp    Tile-buffer read issue, lane selection,            450     450
+                    output-buffer credits. The only stall point
+rfd_lane  g_lane[0] Decompression lane 0 (section 3.1)              17,594  16,936
+rfd_lane  g_lane[1] Decompression lane 1                            17,489  16,875
+rfd_lane  g_lane[2] Decompression lane 2                            17,483  16,706
+rfd_sbrf  u_sbrf    16 x 160-bit register file in flops,             5,920   5,858
+                    ``LANES`` write ports and four read ports
+rfd_align u_align   Four reads per cycle, window at offset 0, 4,         0       0
+                    8 or 12
+rfd_obuf  u_obuf    Ten fakeregfile_64x64 as a 64-window FIFO        9,069   9,559
+                    and a registered output stage
+Other               Top-level logic, clock tree, repair, hold          880  19,613
+                    and port buffers
+Total                                                               85,174 102,405
+========= ========= ============================================ ========= =======
+
+The aligner has no cells of its own. Synthesis flattens the block, and the
+aligner's read-address adds and error OR, together with the register file's
+four read selects, carry names in the scope of the output buffer, whose
+macro inputs and registers they feed. The u_obuf counts therefore include
+them, and the u_sbrf counts hold the entries and the write side only.
+
+Cells that the layout flow adds or remaps take names of their own and count
+under Other. In the routed layout these are 7,582 hold buffers, 8,805
+repair buffers and remapped gates, 1,261 clock buffers, 1,119 port buffers
+and 846 top-level cells. The routed count of u_tbuf includes 256 tie cells
+added with the floorplan.
 
 The SRAMs, clock gates and synchronizers are instantiated through wrappers
 (``rfd_ram_128x64``, ``rfd_ram_64x64``, ``rfd_icg`` and ``rfd_sync``).
@@ -143,28 +168,42 @@ check. The holding copy is not reset by either reset.
 2.3 Request gate and addressing
 -------------------------------
 
-The request FIFO sits at the west end, next to the ``req_`` pins, and
-forwards requests east over two pipeline stages to the head-of-line check.
-The check reads table entry (``req_core``, ``req_pic``), compares its
-generation with ``req_gen`` and evaluates the release rule of the Interface
-Specification, section 3.2, in 15 bits with no subtraction. A released
-request is expanded into its tiles in the order of section 2.1 of that
-specification. Each tile carries a record (``tile_meta_t``) with the
-following fields: ``done`` (the tile completes a window), ``offset`` (the
-window's left edge mod 4, in sub-blocks), ``tag`` and ``last``.
+A request is registered at the pins and passes two transport stages into a
+16-entry request queue. The transport stages form the product of ``req_y``
+and the plane's stride, and the release threshold, which is the last luma
+row plus 1 plus DELAY in 15 bits, so the release test needs no
+subtraction. The request pins are at the north-west corner, but the pin
+registers were placed beside the tile buffer and the rest of the gate at
+the east end (section 5.3).
 
-The tile address is computed over two stages. The products of slot and
-PITCH and of tile row and stride are formed in the first stage, and the sum
-with BASE, the plane offset and the tile column in the second.
+From the queue a request passes stage A, which reads table entry
+(``req_core``, ``req_pic``) and sums the address terms, and then stage B,
+the head-of-line check. Stage B compares the entry's generation with
+``req_gen`` and evaluates the release rule of the Interface Specification,
+section 3.2, in every cycle, and registers the result. A released request
+is expanded into its tiles in the order of section 2.1 of that
+specification, one tile per cycle while the gate holds one of 8 credits for
+the fetch tracker's tile queue. Each tile carries a record
+(``tile_meta_t``) with the following fields: ``done`` (the tile completes a
+window), ``offset`` (the window's left edge mod 4, in sub-blocks), ``tag``
+and ``last``.
+
+The tile address is formed over these stages. Stage A adds BASE, the slot
+times PITCH, the plane offset, the row product and the first tile column in
+carry-save form, and stage B holds the sum and the carry. The expansion
+stage adds the two at release and adds the stride at each new tile row. A
+last stage adds the tile column and drives the tile to the fetch tracker.
 
 2.4 Fetch slots and read IDs
 ----------------------------
 
-Tiles are numbered in the order in which the gate emits them. The slot of a
-tile is its sequence number mod 128, which is also its tile-buffer address.
-A read is issued when the next slot is free and a read ID is free. At issue
-the ID-to-slot table records the slot, and the tile's record is stored with
-the slot. The following table gives the two resources and their lifetimes.
+Tiles are numbered in the order in which the gate emits them, and wait for
+issue in an 8-entry tile queue. Tile s takes slot s mod 128, which is also
+its tile-buffer address, and read ID s mod 64. Its read is issued when the
+next slot is free and ID s mod 64 has returned. At issue the ID records the
+top bit of the slot, which with the ID gives the slot, and the tile's
+record is stored with the slot. The following table gives the two
+resources and their lifetimes.
 
 ========= ===== ======================= ===================================
 Resource  Count Taken                   Returned
@@ -173,12 +212,13 @@ Slot      128   When the read is issued When dispatch reads the tile
 Read ID   64    When the read is issued When the read's R beat is accepted
 ========= ===== ======================= ===================================
 
-An R beat is accepted in the cycle it arrives, because its slot was
-reserved at issue. The beat's ID selects the slot, the 256 bits are written
-to the tile buffer at that address, and the slot is marked landed with its
-RRESP error flag. Dispatch sees the slot of the oldest tile and whether it
-has landed. Reading it (``head_pop``) is the tile-buffer read issue, and the
-next tile is presented in the following cycle.
+An R beat is accepted in the cycle it arrives, because its slot was reserved
+at issue. The beat is registered at the pins. In the next cycle its ID
+selects the slot, the 256 bits are written to the tile buffer at that
+address, and the slot is marked landed with its RRESP error flag. Dispatch
+sees the slot of the oldest tile and whether it has landed. Reading it
+(``head_pop``) is the tile-buffer read issue, and the next tile is presented
+in the following cycle.
 
 A slot is either waiting for its return or landed, and not both, so the
 tile buffer's write address and read address always differ.
@@ -201,8 +241,10 @@ c1        Macro access. The 256 bits are captured in the lane's tile
           register
 c2+j      Parse (P). The 7-bit nibble pointer selects the header, LEN
           advances the pointer and the next qp follows from LEN. This
-          loop takes one cycle and cannot be pipelined
-c3+j      Unpack (U1). The payload is aligned by the pointer
+          loop takes one cycle and cannot be pipelined. The sub-block is
+          aligned by the pointer into the sub-block register
+c3+j      Unpack (U1). The four groups are aligned by the offsets that
+          their widths give
 c4+j      Unpack (U2). The groups are split by their widths into 16
           sign-extended levels, and the scale selects follow from qp
 c5+j      Dequantize (Q). Each level is multiplied by SCALE[qp mod 6]
@@ -243,9 +285,9 @@ register on the tile-buffer read data.
 
 A lane takes a new tile every four cycles, and the next tile is captured at
 its c1 while the parse of the previous tile's last sub-block is still in
-progress. The tile register is therefore doubled, or the payload is aligned
-in the parse cycle, so that no cycle is lost. The lanes have no stall input.
-Throughput is ``LANES``/4 tiles per cycle.
+progress. Because the sub-block is aligned out of the tile register in the
+parse cycle, one tile register is enough and no cycle is lost. The lanes
+have no stall input. Throughput is ``LANES``/4 tiles per cycle.
 
 3.2 Register file
 -----------------
@@ -260,9 +302,13 @@ port is a 16:1 select of 160 bits. A write in cycle n is readable in cycle
 n+1, and a read in a cycle in which the entry is written returns the old
 value. Tile k+4 starts writing at t(k+4)+9 or later, after tile k has
 written its last entry at t(k)+12, so two write ports do not address the same
-entry in one cycle. The register file is placed as one group beside the
-lanes and the aligner. Its area, SLVT count and worst slack on the read
-and the write paths are reported separately.
+entry in one cycle.
+
+The entries and the write side (u_sbrf) are held in a band under the window
+buffer (section 5.3). The read selects carry the output buffer's names
+(section 2.1). The register-file report counts the area and the SLVT cells
+of u_sbrf, and times the write paths, which end in it, and the read paths,
+which pass through it to the output buffer. Section 8.3 gives its results.
 
 3.3 Aligner schedule
 --------------------
@@ -347,9 +393,26 @@ when it holds a credit.
 
 When ``win_ready`` stays low, the output buffer fills and dispatch runs out
 of credits. Landed tiles then wait in the tile buffer, and AR issue stops
-when all 128 slots are taken. The R channel is never stalled. With
-``win_ready`` held at 1, a credit returns about 15 cycles after dispatch
-took it (plan), far fewer than 64, and credits do not limit throughput.
+when all 128 slots are taken. The R channel is never stalled.
+
+The following table gives the path of one credit with ``win_ready`` held at
+1, counted from the cycle c0 in which dispatch reads the tile and takes the
+credit.
+
+===== =================================================================
+Cycle Event
+===== =================================================================
+c13   The aligner writes the window into the macros
+c14   The macros are read
+c15   The output stage is loaded
+c16   The window is on the port and is transferred
+c17   ``credit_return`` is high, and the count is raised at the end of
+      the cycle
+c18   The credit can be taken again
+===== =================================================================
+
+A credit can thus be taken again 18 cycles after it was taken, far fewer
+than 64 cycles, and credits do not limit throughput.
 
 3.5 Errors
 ----------
@@ -388,15 +451,16 @@ hang on the register tree.
 4.2 Resets
 ----------
 
-Reset is synchronous in both domains. ``core_rst_n`` is registered once at
-the west edge (r0), then passes a second stage (r1) and a third stage (r2)
-that is replicated with one copy per unit. Each unit's active-high reset is
-its copy of r2. ``req_ready``, ``axi_arvalid``, ``axi_rready`` and
-``win_valid`` are each masked after their flops while r0, r1 or r2 holds the
-reset, so they fall in the cycle after the first edge that samples
-``core_rst_n`` low and stay low until the unit flops have taken their reset
-values. The following table gives the sequence, with L the first rising
-edge that samples ``core_rst_n`` low and H the first that samples it high.
+Reset is synchronous in both domains. ``core_rst_n`` is registered once
+(r0), then passes a second stage (r1) and a third stage (r2) that is
+replicated with one copy per unit, ten copies with three lanes. Each unit's
+active-high reset is its copy of r2. ``req_ready``, ``axi_arvalid``,
+``axi_rready`` and ``win_valid`` are each masked after their flops while r0,
+r1 or r2 holds the reset, so they fall in the cycle after the first edge
+that samples ``core_rst_n`` low and stay low until the unit flops have taken
+their reset values. The following table gives the sequence, with L the first
+rising edge that samples ``core_rst_n`` low and H the first that samples it
+high.
 
 =========== =================================================================
 Edge        Effect
@@ -414,8 +478,31 @@ the unit flops are reset at that edge, and the mask lasts until after it.
 No minimum pulse length is needed.
 
 Control state is reset. Datapath flops are not, and no output depends on
-them before it is valid. ``ring_rst_n`` is registered once at the west edge,
-and that register resets the ring node. The holding copy is not reset.
+them before it is valid. ``ring_rst_n`` is registered once on ``ring_clk``,
+and that register resets the ring node. The node also takes the pin itself
+into its byte acceptance, so a byte that arrives at the first edge that
+samples ``ring_rst_n`` low is dropped. The holding copy is not reset.
+
+The reset pins are on the west edge, ``core_rst_n`` at y = 62.75 um and
+``ring_rst_n`` at y = 75.37 um, but the reset registers were placed near
+the middle of the die, about 150 um from the pins. The following table
+gives their positions in R11, as cell origins.
+
+=================== ============================== =========================
+Register            Instance                       Position (um)
+=================== ============================== =========================
+r0                  ``u_reset.core_rst_pin``       (148.7, 63.7)
+r1                  ``u_reset.core_rst_middle``    (163.1, 78.3)
+r2, ten copies      ``u_reset.core_rst[0]`` to     x = 115.2 to 212.5,
+                    ``[9]``                        y = 46.7 to 99.1
+Ring reset          ``u_reset.ring_rst``           (150.2, 65.3)
+=================== ============================== =========================
+
+``core_rst_n`` reaches r0 through a buffer and an inverter. ``ring_rst_n``
+passes two inverters to the ring node's byte-acceptance gate, which lies
+beside the ring reset register at (149.7, 65.3) um, and a third one to the
+register. Most of the ring node's cells lie further east, at x = 192.6 to
+203.5 um (section 5.3).
 
 4.3 Clock gating
 ----------------
@@ -441,20 +528,23 @@ Design Review).
 Every flop is a scan flop (SDFH). Scan is inserted after synthesis, and the
 chains are stitched in placement order after a first global placement. A
 chain never mixes clocks, so no lockup latch is needed. The following table
-gives the chains.
+gives the chains of R11, as the scan shift simulation measured them, with
+17,760 flops in all.
 
-========== ===================== ========== ================================
-Chains     Clock                 Ports      Length
-========== ===================== ========== ================================
-0 to 15    ``core_clk``          scan_in,   Equal to within one flop, about
-                                 scan_out   875 flops each (plan)
-16         ``ring_clk``          bit 16     About 400 flops (plan)
-========== ===================== ========== ================================
+============ ============ ============== ======================================
+Chains       Clock        Ports          Flops in each chain
+============ ============ ============== ======================================
+0 to 15      ``core_clk`` ``scan_in``,   1,079 in chains 0, 2, 5, 8, 10 and 13,
+                          ``scan_out``   1,080 in the others
+                          bits 0 to 15
+16           ``ring_clk`` bit 16         486
+============ ============ ============== ======================================
 
 The SDFH cell has only an inverted output and drives the next stage from
 it, so each stage inverts the shifted bit. A pattern leaves a chain of n
-flops complemented when n is odd. The scan ports are added with the chains
-and are tied off in the RTL.
+flops complemented when n is odd, which applies to the six chains of 1,079
+flops. The scan ports are added with the chains and are tied off in the
+RTL.
 
 5. Floorplan
 ============
@@ -767,9 +857,20 @@ they are planning estimates and not measurements.
 =====================
 
 Flops and clock buffers use LVT cells. RVT cells are used for recovery, and
-SLVT cells only where a path needs them, up to 28 % of all cells (about
-23,000 of the planned 82,000). The share is counted by a project
-script from the final netlist.
+SLVT cells only where a path needs them. SLVT cells may make up at most 28 %
+of the standard cells, tap, fill and decap cells not counted, and a project
+script counts the share from the final netlist. R10 reported 10.2 % of
+102,405 cells. The following table gives the split in the routed layout of
+R11, which is that of R10.
+
+========== ========== ==========
+Threshold  Cells      Share
+========== ========== ==========
+LVT        36,041     35.2 %
+RVT        55,878     54.6 %
+SLVT       10,486     10.2 %
+Total      102,405    100.0 %
+========== ========== ==========
 
 8. Timing
 =========
@@ -806,31 +907,31 @@ scan\_         5.0 ns     40 %    2,000 ps     2,980 ps
 In the shift mode the same shares apply to the 5.0 ns period. The minimum
 outside delay is 0 for all ports, so hold at the ports is checked with no
 outside delay. ``axi_rdata`` and the ``wm_`` inputs are registered at the
-pins. ``win_ready`` reaches only D-side enables, about 250 ps (plan).
+pins.
+
+``win_ready`` drives only enables (section 3.4). In the routed layout of R11
+its worst path takes 292.8 ps from the outside delay to the D pin of
+``u_obuf.win_data[529]``, 85.0 ps of it in three hold buffers, and keeps
++27.2 ps of setup slack at SS. The read enables of the macros keep +27.4 ps.
+These figures come from a separate timing session on that layout, with the
+functional-mode constraints and wires extracted as in the flow check. The
+session found the block's worst setup slack at +19.0 ps on the same path as
+R10.
 
 8.3 Internal paths
 ------------------
 
-The following table gives the paths expected to limit the clock, with their
-planned delays.
+In R10 the worst setup path at SS lies in lane 1, from the unpack register
+``g_lane[1].u_lane.u_unpack.lvl_ac[138]`` through the multiply by
+SCALE[qp mod 6] to ``g_lane[1].u_lane.u_dequant.coef_ac[198]``, the Q stage
+of section 3.1, at +19.0 ps. The worst hold path at FF is the scan path from
+``u_obuf.win_data[590]`` to the SI pin of ``u_obuf.win_data[586]``, at
++8.4 ps. The register-file report of R10 gave the following worst slacks,
+with extracted wires.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Path
-     - Plan
-   * - Parse loop (P)
-     - 64:1 nibble select, pointer add and qp update, about 18 gate levels
-       in one cycle
-   * - Tile-buffer read to the lanes' tile registers
-     - 218 ps macro clock-to-output plus the 10 % derate, then a 256-bit
-       fan-out, about 530 ps to the farthest lane. The spare cycle now holds
-       the second row-transform stage, so this path has no fallback and
-       must close in one cycle
-   * - Address pipeline
-     - Slot x PITCH and tile row x stride in the first of two stages
-   * - Register-file read to output-buffer write
-     - 16:1 select on four ports and 50 ps macro setup, about 450 ps
-   * - Macro inputs, hold
-     - 50 ps, fixed with the platform's hold buffers in the macro channels
+=================================== =============== ===============
+Paths                               Setup, SS       Hold, FF
+=================================== =============== ===============
+Register-file writes                +95.4 ps        +10.8 ps
+Register-file reads                 +120.8 ps       +17.7 ps
+=================================== =============== ===============
