@@ -126,10 +126,12 @@ and its state.
        without mixing clocks.
      - Low
      - The 16 ``core_clk`` chains are balanced to within one flop. The
-       ``ring_clk`` chain holds its own domain and is shorter.
+       ``ring_clk`` chain holds its own domain and is shorter. As built,
+       17,274 ``core_clk`` flops fill chains of 1,079 and 1,080, and the
+       ring chain holds 486 (R11).
      - Floorplan check (17 chains, one clock each, balance) and the scan
-       shift simulation through every chain of the placed netlist.
-     - Fixed. Both pass on the routed layout of R10
+       shift simulation through every chain of the routed netlist.
+     - Fixed. Both pass on the routed layout of R11
    * - DR-10
      - A flat tile at sample value 1023 with qp 15 needs a 12-bit DC level.
        In the plan's format each sub-block then takes a 24-bit header and

@@ -471,11 +471,12 @@ after it, even though STATUS then reads 0.
 
 ``ring_rst_n`` is sampled into a register at every rising edge of
 ``ring_clk``, and the node is in reset at every edge where that register
-holds 0. A byte that arrives at the first edge that samples ``ring_rst_n``
-low is still taken. From the second such edge through the first edge that
-samples ``ring_rst_n`` high, the node drops incoming bytes, and
-``ring_out_vld`` is 0 from the cycle after the second edge. The first byte
-is taken at the second edge that samples ``ring_rst_n`` high. A ring reset
+holds 0. The pin also gates byte acceptance directly, so a byte that
+arrives at the first edge that samples ``ring_rst_n`` low is dropped. From
+that edge through the first edge that samples ``ring_rst_n`` high, the node
+drops incoming bytes, and ``ring_out_vld`` is 0 from the cycle after the
+first edge. The first byte is taken at the second edge that samples
+``ring_rst_n`` high. A ring reset
 clears the registers, the byte count and the handshake state on the ring
 side.
 
