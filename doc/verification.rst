@@ -15,7 +15,8 @@ the fetch ordering and the decompression pipeline before their RTL is
 written. Sign-off then checks the testbench on the RTL and the netlists,
 with coverage and mutants, and project scripts check the targets
 that sign-off does not measure. The results quoted below are those of the
-runs on commit 15355c5 and of the whole sign-off run R06 in ``runs/``.
+runs on commit 15355c5 and of the whole sign-off run R06 in ``runs/``,
+except where a section names another run.
 
 1. Reference model
 ==================
@@ -111,7 +112,8 @@ Each reset is tested alone, in mid-traffic, with an access in the first
 cycle after it ends. One tile in twenty, in every run, is flat at 0, 1023,
 512 or another value, and the memory checks that the reference decoder
 returns the source value in every sample. The following table gives the
-runs, which all pass and take about 5 s together.
+runs, which all pass and take about 6 s together in Verilator
+(``make bench``).
 
 .. list-table::
    :header-rows: 1
@@ -141,8 +143,9 @@ runs, which all pass and take about 5 s together.
    * - ``core_reset``
      - ``core_rst_n`` alone in mid-traffic with reads outstanding, resets of
        one to seven cycles, a request in the first cycle after reset,
-       ``req_ready`` held at 0 until a commit, and a commit while the core
-       is in reset followed by ring writes.
+       ``req_ready`` held at 0 until a commit, a commit while the core
+       is in reset followed by ring writes, and core resets around a
+       commit (section 3.3).
      - DR-5, DR-6, DR-7, DR-12, DR-13, DR-15
    * - ``ring_reset``
      - ``ring_rst_n`` alone in mid-traffic and during a commit, with a ring
@@ -167,6 +170,36 @@ The throughput goal is ``LANES``/4 tiles per cycle within 5 %, that is
 ``tiles_per_kcycle`` x 0.4 / ``LANES`` of at least 95, which is 713 tiles
 per 1,000 cycles at three lanes.
 
+3.3 Core resets around a commit
+-------------------------------
+
+The ``core_reset`` run (run list entry ``+test=core_reset +seed=5``) ends
+with core resets placed against the commit handshake of the Interface
+Specification, sections 5.3 and 6.1. Each commit writes new BASE values
+first, so that every address shows which set the block has loaded.
+
+- Six resets meet a block with no handshake in progress, three of them
+  right after one has completed. With a request on the pins, ``req_ready``
+  must stay 0 for 400 cycles and STATUS must read 0. A later commit must
+  then open the port, and the request must use that commit.
+- A commit is held across a reset 60 times. The release is moved one core
+  cycle at a time over four ring cycles from the commit's last byte, so
+  that the request is first sampled at each of the core's first edges out
+  of reset, or arrives after them. The block must load the held set with
+  no further commit, STATUS must return to 0, and every request after the
+  reset must use that set.
+
+The port checker also requires ``req_ready`` to be 0 up to and including
+the sixth edge after the first edge that samples ``core_rst_n`` high, in
+every run. A commit that is already waiting passes the two synchronizer
+stages at edges 3 and 4, is loaded at edge 5 at the earliest and reaches
+the ``req_ready`` flop at edge 6 (Recifo-RFD Design Specification, sections
+2.2 and 4.2). This check was seen to fail once on a copy of the RTL in which
+the valid flag of the shadow copies is not reset: ``+test=core_reset
++seed=5`` stopped at the fourth edge after its first core reset. The run
+prints the edges at which ``req_ready`` first rose after the held commits,
+9 to 34 on the RTL in Verilator.
+
 4. Assertions
 =============
 
@@ -181,6 +214,7 @@ Tile-buffer read to last sub-block within 13 cycles Lane
 No register-file entry overwritten before its read  Register file
 At most 64 outstanding reads, with unique IDs       Testbench AXI memory
 No request released early                           Testbench
+``req_ready`` 0 up to edge 6 after a core reset     Testbench port checker
 =================================================== ==========================
 
 5. Sign-off
@@ -201,12 +235,43 @@ Equivalence     The last netlist of each CI flow is proved equal to the RTL
 =============== ============================================================
 
 A surviving mutant is answered with a better test. Coverage reached 100 %
-of lines and 288 of 289 branches. The mutant check caught 29 of 30 drawn
-mutants and 20 of 20 in control logic. The survivor inverts the reset value
-of the commit request synchronizer's first stage, which only moves a
-core-side load by one cycle after a core reset. The interface
-specification does not time that load, so no test at the ports can show
-it.
+of lines and 288 of 289 branches.
+
+The mutant figures are from ``signoff run signoff/rfd.toml --only mutants
+--out build/mutant_test/run2``, run with the core resets of section 3.3 in
+the testbench. It caught 29 of 30 drawn mutants, with one more replaced as
+proved equivalent, and 20 of 20 in control logic. The same draw gave the
+same figures and the same survivor before section 3.3 was added. The
+survivor inverts the reset value of the first stage of the commit request
+synchronizer (``u_cfg.u_core.u_req_sync``, line 17 of ``rfd_sync``). A copy
+of the RTL with this inversion passes every run, and the section 3.3
+sequence saw the first ``req_ready`` after a held commit at edge 8 instead
+of 9. The points below were worked out from the RTL, and the cases with
+and without a waiting request were also run on that copy. They show that no
+sequence at the ports and no check of the testbench can tell the mutant
+from the RTL.
+
+- The stage differs from the RTL only until the first edge out of reset
+  (edge 3), at which both sample the request.
+- With no request at that edge, the synchronized request is 1 for one
+  cycle. The core starts its wait and leaves it without loading, because a
+  load needs the request in two successive cycles, and ``req_ready`` is 0
+  anyway because no configuration is valid. No port changes.
+- With a request waiting, the handshake runs as in the RTL one core cycle
+  earlier, so the load, ``req_ready`` and the acknowledge all move by one
+  cycle. The Interface Specification, sections 5.3 and 6.1, orders these
+  steps but gives them no latency, and both edges are later than the
+  earliest that the bound of section 3.3 allows.
+- With a request that a ring reset drops between edges 3 and 4, the mutant
+  loads the held set and the RTL drops the commit. The Interface
+  Specification, section 6.2, allows both.
+- A check on the synchronizer itself cannot be written. Sign-off runs the
+  unchanged testbench on a flattened netlist for the mutants and the
+  netlist runs, in which the synchronizer's flops have no names, and its
+  rules keep the testbench from reaching inside the block.
+
+The mutant therefore stays listed as a survivor, which the bar of 26 of 30
+allows.
 
 6. Project scripts
 ==================

@@ -1179,6 +1179,95 @@ module rfd_tb;
     expect_ready_low(600, "after a one-edge core reset of an idle block");
     commit_config(random_config(16));
     drain(100000);
+
+    resets_around_commit();
+  endtask
+
+  // ==========================================================================
+  // Core resets around a commit
+  // ==========================================================================
+
+  // The release of a reset that holds a commit is swept one core cycle at a
+  // time over four ring cycles from the commit's last byte, so that the
+  // request is first sampled at each of the core's first edges out of reset.
+  localparam int unsigned RELEASE_SWEEP = 60;
+
+  // One small request on a complete slot, on the pins from the first cycle
+  // out of reset
+  task automatic push_complete_request();
+    int unsigned core;
+    core = random.below(4);
+    push_request(core, slots[core][0], wm.gen_of(core, slots[core][0]), random.below(3),
+                 random.below(2048), random.below(2000), random.below(2), 0);
+  endtask
+
+  // New BASE values, so that each commit moves every address
+  task automatic write_bases();
+    for (int k = 0; k < 4; k++)
+      ring.write(8'(k), random.next());
+  endtask
+
+  task automatic resets_around_commit();
+    bit          commit_done;
+    int unsigned ready_min;
+    int unsigned ready_max;
+
+    watermarks_on = 0;
+    for (int core = 0; core < 4; core++)
+      wm.update(core, slots[core][0], wm.gen_of(core, slots[core][0]), 8191);
+    memory.latency_min = 2;
+    memory.latency_max = 20;
+    wait_cycles(40);
+
+    // No handshake in progress, at times right after one completed. The
+    // block loads nothing and stays closed until a later commit.
+    for (int i = 0; i < 6; i++) begin
+      if (i % 2 == 0)
+        wait_cycles(random.range(0, 30));
+      core_reset(random.range(1, 8));
+      push_complete_request();
+      expect_ready_low(400, "after a core reset with no commit in progress");
+      expect_status(2'b00, "after a core reset with no commit in progress");
+      write_bases();
+      ring.commit();
+      wait_status_idle();
+      if (i % 2 == 0)
+        drain(20000);
+    end
+    drain(20000);
+
+    // Commit held across the reset. The block must load it with no other
+    // commit, and every request after it must use it.
+    ready_min = 1000;
+    ready_max = 0;
+    for (int unsigned offset = 0; offset < RELEASE_SWEEP; offset++) begin
+      hold_reset = 1;
+      wait_cycles(4);
+      write_bases();
+      commit_done = 0;
+      fork
+        begin
+          ring.commit();
+          commit_done = 1;
+        end
+      join_none
+      wait_cycles(1);
+      while (ring.schedule.size() > 0)
+        @(posedge core_clk);
+      wait_cycles(offset);
+      push_complete_request();
+      hold_reset = 0;
+      while (!commit_done)
+        @(posedge core_clk);
+      wait_status_idle();
+      drain(20000);
+      if (ports.ready_edge < ready_min)
+        ready_min = ports.ready_edge;
+      if (ports.ready_edge > ready_max)
+        ready_max = ports.ready_edge;
+    end
+    $display("commit held across a core reset: req_ready first 1 at edge %0d to %0d after the release",
+             ready_min, ready_max);
   endtask
 
   task automatic test_ring_reset();

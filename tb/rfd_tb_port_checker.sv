@@ -37,12 +37,20 @@ module rfd_tb_port_checker
   localparam int unsigned RELEASE_EDGES = 3;
   localparam int unsigned MAX_READS     = 64;
 
+  // After a core reset no configuration is valid. Counting the first edge
+  // that samples core_rst_n high as edge 0, a commit that is already waiting
+  // passes the two synchronizer stages at edges 3 and 4, is loaded at edge 5
+  // at the earliest and reaches the req_ready flop at edge 6, so req_ready
+  // is 0 up to and including the sample taken at edge 6.
+  localparam int unsigned COMMIT_EDGES  = 6;
+
   // ==========================================================================
   // State from the previous edge
   // ==========================================================================
 
   bit           armed        = 0;
   int unsigned  high_count   = 0;
+  int unsigned  ready_edge   = 0;
   bit           held_ar      = 0;
   bit           held_win     = 0;
   bit           idle_win     = 0;
@@ -85,6 +93,13 @@ module rfd_tb_port_checker
     end
     if (active && axi_rready !== 1'b1)
       fail("axi_rready is not 1 out of reset");
+
+    // Earliest req_ready after a core reset
+    if (active && high_count <= COMMIT_EDGES && req_ready !== 1'b0)
+      fail($sformatf("req_ready is 1 at edge %0d after the core reset, before a commit can have been loaded",
+                     high_count));
+    if (active && ready_edge == 0 && req_ready === 1'b1)
+      ready_edge = high_count;
 
     // ========================================================================
     // Constant read fields
@@ -151,6 +166,7 @@ module rfd_tb_port_checker
     if (!core_rst_n) begin
       armed      = 1;
       high_count = 0;
+      ready_edge = 0;
     end else if (high_count < 1000)
       high_count++;
 
