@@ -73,10 +73,19 @@ bench-ci:
 # Layout checks
 # ----------------------------------------------------------------------------
 
+# The -check targets read the layout as it stands, so that several can run
+# side by side without entering the flow.
+.PHONY: early-check floorplan-check
 early: place
+	$(MAKE) --no-print-directory early-check
+
+early-check:
 	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 checks: place
+	$(MAKE) --no-print-directory floorplan-check
+
+floorplan-check:
 	RFD_FLOORPLAN_DEF=$(FLOORPLAN_DEF) RFD_PLACED_DEF=$(PLACED_DEF) \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl
 
@@ -106,10 +115,10 @@ views: finish
 # ----------------------------------------------------------------------------
 
 # The layout runs at full size through detailed routing and its ECO, and
-# the layout netlist is then proved equal to the RTL.
-ci: lint model-test bench-ci
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory -k flow-check equivalence early checks
+# the layout netlist is then proved equal to the RTL. scripts/ci.sh runs the
+# independent steps side by side and prints the time of each.
+ci:
+	scripts/ci.sh
 
 # The project's own checks run on the same layout as the sign-off. Every
 # one runs even when another fails, and the target fails if any did.

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh  Continuous integration steps, timed
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/ci
+mkdir -p $logs
+rm -f $logs/*.log $logs/failed.txt
+touch $logs/failed.txt
+begin=$(date +%s)
+
+step() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  local status=passed
+  make --no-print-directory "$@" > $logs/$name.log 2>&1 || status=failed
+  printf 'step %-22s %-7s %5d s   (%s)\n' "$name" "$status" $(( $(date +%s) - start )) "$(date -u +%T)"
+  if [ $status = failed ]; then
+    echo "$name" >> $logs/failed.txt
+    tail -30 $logs/$name.log | sed "s/^/  $name| /"
+  fi
+}
+
+# Quick checks
+step lint lint
+step model-test model-test
+
+# The testbench with coverage and mutants runs beside synthesis and the
+# layout, which use 8 threads. The synthesis netlist's equivalence check
+# starts as soon as the netlist exists.
+step bench-ci bench-ci &
+step synth synth
+step equivalence-synth equivalence-synth &
+step layout eco
+wait
+
+# Checks of the routed layout, side by side
+for check in func-slow func-fast shift-slow shift-fast; do
+  step flow-check-$check flow-check-$check &
+done
+step equivalence-layout equivalence-layout &
+step early early-check &
+step floorplan-check floorplan-check &
+wait
+
+# Results
+for log in $logs/flow-check-*.log $logs/floorplan-check.log; do
+  grep -E "^FAIL |^(flow_check|check_floorplan):" "$log" | sed "s/^/$(basename "$log" .log): /"
+done
+grep -hE "^eqcheck .*: exit|SIGNOFF" $logs/equivalence-*.log $logs/early.log $logs/bench-ci.log
+echo "ci: $(( $(date +%s) - begin )) s in all"
+if [ -s $logs/failed.txt ]; then
+  echo "ci: failed steps: $(tr '\n' ' ' < $logs/failed.txt)"
+  exit 1
+fi
+echo "ci: every step passed"
