@@ -44,6 +44,7 @@ help:
 	@echo "make route        clock tree and routing"
 	@echo "make eco          repair of the routed layout"
 	@echo "make views        hand-off views in build/views"
+	@echo "make images       layout pictures in doc/images"
 	@echo "make checks       floorplan, scan, Vt and register-file reports"
 	@echo "make xsim         four-state reset simulation of the RTL"
 	@echo "make scan-sim     scan shift through every chain of the layout netlist"
@@ -109,6 +110,19 @@ views: finish
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/recifo_rfd.v
 	cp constraints/rfd_common.sdc constraints/rfd_func.sdc constraints/rfd_shift.sdc constraints/rfd_views.sdc $(VIEWS_DIR)/
 	cp flow/pin_order.cfg $(VIEWS_DIR)/
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# Redrawn by hand after a layout change, and committed
+PYTHON_EXE ?= python3
+
+.PHONY: images
+images:
+	$(PYTHON_EXE) scripts/floorplan_image.py $(FLOW_RESULTS)/6_final.def doc/images/rfd_floorplan.png
+	QT_QPA_PLATFORM=offscreen RFD_DEF=$(FLOW_RESULTS)/6_final.def RFD_IMAGE=doc/images/rfd_layout.png RFD_IMAGE_WIDTH=700 \
+	  openroad -exit -no_splash scripts/layout_image.tcl
 
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
