@@ -123,7 +123,8 @@ runs, which all pass and take about 6 s together in Verilator
      - Stimulus and checks
      - Review cases
    * - ``basic``
-     - Random requests, latencies and ``win_ready``, register read-back.
+     - Random requests, latencies and ``win_ready``, register read-back,
+       and reads issued as the head tile lands (section 3.4).
      - DR-10
    * - ``stalls`` (two seeds)
      - Long ``win_ready`` and ``axi_arready`` stalls, and a phase that fills
@@ -200,6 +201,32 @@ the valid flag of the shadow copies is not reset: ``+test=core_reset
 prints the edges at which ``req_ready`` first rose after the held commits,
 9 to 34 on the RTL in Verilator.
 
+3.4 Read issued as the head tile lands
+--------------------------------------
+
+The ``basic`` run (run list entry ``+test=basic +seed=1``) ends with pairs
+of one-window requests on a complete slot, with fixed read latencies of 2
+and 11 cycles, returns in order and nothing stalling. The second request of
+a pair follows the first after a gap of 0 to 23 cycles, and the pair is
+drained before the next one. At one gap for each latency, the second
+request's first read is issued in the cycle in which the first tile lands.
+Dispatch reads the first tile in the next cycle, while the second tile's
+record is still being written into its slot, so the fetch tracker must pass
+that record to the head from its write port and not from the slot array
+(the fetch slots are described in the Recifo-RFD Design Specification,
+section 2.4). The scoreboard checks the second request's window with its
+tag, ``win_last`` and ``win_err`` as it checks every window.
+
+At the pins this case shows as a read address that rises two cycles after
+the first tile's R beat was accepted. The run counts such pairs and fails
+when there is none. It found two in ``signoff run signoff/rfd.toml --only
+lock,design,bench,coverage --out build/cover_test/run3``, and a copy of the
+RTL that prints the case found the same two. Both the window check and the
+count were seen to fail once. On a copy of the RTL whose head record always
+comes from the slot array, ``+test=basic +seed=1`` stopped at request 261
+with tag f6 instead of 05. With the gaps cut to 0 to 4, the run stopped
+because no pair reached the case.
+
 4. Assertions
 =============
 
@@ -235,7 +262,11 @@ Equivalence     The last netlist of each CI flow is proved equal to the RTL
 =============== ============================================================
 
 A surviving mutant is answered with a better test. Coverage reached 100 %
-of lines and 288 of 289 branches.
+of lines (848 of 848) and of branches (289 of 289) in ``signoff run
+signoff/rfd.toml --only lock,design,bench,coverage --out
+build/cover_test/run3``. The last branch to be reached was the head record
+taken from the fetch tracker's write port, which the sequence of section
+3.4 covers.
 
 The mutant figures are from ``signoff run signoff/rfd.toml --only mutants
 --out build/mutant_test/run2``, run with the core resets of section 3.3 in

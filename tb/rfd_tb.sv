@@ -841,6 +841,78 @@ module rfd_tb;
     mc.gap_percent         = 20;
     run_traffic(request_total, 0, 15);
     drain(100000);
+    issue_at_landing();
+  endtask
+
+  // ==========================================================================
+  // Read issued as the head tile lands
+  // ==========================================================================
+
+  // A one-tile request is followed by a second request after a gap that
+  // grows by one cycle per pair, so that at some gap the second request's
+  // first read is issued in the cycle in which the first tile lands.
+  // Dispatch then reads the first tile while the record of the second one
+  // is still being written into its slot, and the second request's window
+  // must leave with its own tag, offset and last flag. At the pins that
+  // cycle shows as the second address rising two cycles after the first
+  // tile's data was accepted.
+  localparam int unsigned LANDING_GAPS = 24;
+
+  int unsigned return_age     = 0;
+  bit          arvalid_before = 0;
+  int unsigned landing_issues = 0;
+
+  always @(posedge core_clk) begin
+    if (axi_rvalid && axi_rready)
+      return_age = 0;
+    else if (return_age < 1000)
+      return_age++;
+    if (axi_arvalid && !arvalid_before && return_age == 2)
+      landing_issues++;
+    arvalid_before = axi_arvalid;
+  end
+
+  task automatic issue_at_landing();
+    int unsigned latencies [2];
+    int unsigned core;
+    int unsigned slot;
+    int unsigned start_issues;
+    int unsigned start_windows;
+    bit          gen;
+
+    watermarks_on = 0;
+    core = random.below(4);
+    slot = slots[core][0];
+    gen  = wm.gen_of(core, slot);
+    wm.update(core, slot, gen, 8191);
+    memory.arready_percent = 100;
+    memory.slow_percent    = 0;
+    memory.rvalid_percent  = 100;
+    memory.in_order        = 1;
+    mc.ready_percent       = 100;
+    mc.gap_percent         = 0;
+    wait_cycles(30);
+
+    // Fixed latencies, so that each gap gives one offset between the first
+    // tile's return and the second read
+    latencies     = '{2, 11};
+    start_issues  = landing_issues;
+    start_windows = window_count;
+    foreach (latencies[i]) begin
+      memory.latency_min = latencies[i];
+      memory.latency_max = latencies[i];
+      for (int unsigned gap = 0; gap < LANDING_GAPS; gap++) begin
+        push_request(core, slot, gen, random.below(3), random.below(512) * 4, random.below(2000), 0, 0);
+        wait_cycles(gap);
+        push_request(core, slot, gen, random.below(3), random.below(2048), random.below(2000), 0, 0);
+        drain(2000);
+      end
+    end
+
+    $display("read issued as the head landed: %0d of %0d pairs, %0d windows", landing_issues - start_issues,
+             2 * LANDING_GAPS, window_count - start_windows);
+    if (landing_issues == start_issues)
+      fail("no read was issued in the cycle in which the head tile landed");
   endtask
 
   task automatic test_stalls();
