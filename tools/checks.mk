@@ -81,7 +81,7 @@ quoted = $(subst $(space),$(comma) ,$(strip $(foreach item,$(1),'$(item)')))
 define equivalence
 	@test -s $(2) || (echo "$(2) is missing"; exit 1)
 	mkdir -p $(CHECKS_DIR)/eqcheck/$(1)
-	@echo "eqcheck $(1): $(2) against the RTL in $$(realpath $(CHECKS_DIR)/eqcheck/$(1))"
+	@echo "equivalence $(1): $(2) against the RTL in $$(realpath $(CHECKS_DIR)/eqcheck/$(1))"
 	@job=$$(realpath $(CHECKS_DIR)/eqcheck/$(1)) && rm -rf $$job/in $$job/*.json $$job/*.log && mkdir $$job/in && \
 	$(GATESYN) ref --top recifo_rfd $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --ignore-assertions $(4) \
 	  --threads $(CHECK_THREADS) \
@@ -94,7 +94,7 @@ define equivalence
 	cd $$job && start=$$(date +%s) && status=0 && \
 	{ $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; } && \
 	{ grep -h "Verdict" eqcheck.log run.log | tail -1 | cut -c1-400; } && \
-	echo "eqcheck $(1): exit $$status after $$(( $$(date +%s) - start )) s" && \
+	echo "equivalence $(1): exit $$status after $$(( $$(date +%s) - start )) s" && \
 	test $$status -eq 0
 endef
 
