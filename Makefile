@@ -98,18 +98,51 @@ floorplan-check:
 
 VIEWS_DIR = $(CURDIR)/build/views
 VIEWS_RUN = RFD_ROOT=$(CURDIR) RFD_DB=$(FLOW_RESULTS)/6_final.odb RFD_VIEWS=$(VIEWS_DIR)
+HANDOFF_CASES = func-slow func-fast shift-slow shift-fast
+HANDOFF_CASE  = RFD_MODE=$(word 1,$(subst -, ,$*)) RFD_CORNER=$(word 2,$(subst -, ,$*))
 
-.PHONY: views
+# The parasitics come first, since the timing models are written on them.
+.PHONY: views views-check
 views: finish
+	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
+	RFD_DEF=$(FLOW_RESULTS)/6_final.def RFD_SPEF=$(VIEWS_DIR)/recifo_rfd_SS.spef \
+	  openroad -exit -no_splash scripts/views_spef.tcl > $(VIEWS_DIR)/views_spef.log 2>&1 \
+	  || (tail -5 $(VIEWS_DIR)/views_spef.log; exit 1)
+	cp $(VIEWS_DIR)/recifo_rfd_SS.spef $(VIEWS_DIR)/recifo_rfd_FF.spef
 	$(VIEWS_RUN) RFD_CORNER=slow RFD_ABSTRACT=1 $(LAYOUT_EXE) -exit scripts/views.tcl > $(VIEWS_DIR)/views_slow.log 2>&1 \
 	  || (tail -5 $(VIEWS_DIR)/views_slow.log; exit 1)
 	$(VIEWS_RUN) RFD_CORNER=fast $(LAYOUT_EXE) -exit scripts/views.tcl > $(VIEWS_DIR)/views_fast.log 2>&1 \
 	  || (tail -5 $(VIEWS_DIR)/views_fast.log; exit 1)
+	sed -i '1s|^# generated-by:.*|# recifo_rfd.lef  Abstract of recifo_rfd, written by scripts/views.tcl|' $(VIEWS_DIR)/recifo_rfd.lef
+	for corner in SS FF; do \
+	  sed -i "1s|^/\* generated-by:.*|/* recifo_rfd_$$corner.lib  Timing model of recifo_rfd at $$corner, written by scripts/views.tcl */|" \
+	    $(VIEWS_DIR)/recifo_rfd_$$corner.lib; done
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/recifo_rfd.gds
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/recifo_rfd.v
-	cp constraints/rfd_common.sdc constraints/rfd_func.sdc constraints/rfd_shift.sdc constraints/rfd_views.sdc $(VIEWS_DIR)/
-	cp flow/pin_order.cfg $(VIEWS_DIR)/
+	tclsh scripts/pin_order.tcl rtl/recifo_rfd.sv rtl/rfd_pkg.sv > $(VIEWS_DIR)/pin_order.cfg
+	$(MAKE) --no-print-directory -j 4 $(addprefix handoff-sdc-,$(HANDOFF_CASES))
+
+handoff-sdc-%:
+	RFD_VIEWS=$(VIEWS_DIR) RFD_HANDOFF=$(VIEWS_DIR) $(HANDOFF_CASE) \
+	  openroad -exit -no_splash scripts/handoff_sdc.tcl > $(VIEWS_DIR)/handoff_sdc_$*.log 2>&1 \
+	  || (tail -5 $(VIEWS_DIR)/handoff_sdc_$*.log; exit 1)
+
+# Checks of the views on their own: the timing models against the block's
+# own timing, the abstract against the final DEF, and a fresh timing session
+# of the hand-off netlist, SPEF and SDC against the flow check.
+views-check:
+	RFD_VIEWS=$(VIEWS_DIR) sta -threads 4 -no_splash -exit scripts/check_liberty.tcl > $(VIEWS_DIR)/check_liberty.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|MISMATCH) |^check_liberty" $(VIEWS_DIR)/check_liberty.log | tail -20; exit $$status
+	RFD_LEF=$(VIEWS_DIR)/recifo_rfd.lef RFD_DEF=$(FLOW_RESULTS)/6_final.def RFD_PIN_ORDER=$(VIEWS_DIR)/pin_order.cfg \
+	  openroad -threads 4 -exit -no_splash scripts/check_abstract.tcl > $(VIEWS_DIR)/check_abstract.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL) |^check_abstract" $(VIEWS_DIR)/check_abstract.log; exit $$status
+	$(MAKE) --no-print-directory -j 4 $(addprefix handoff-timing-,$(HANDOFF_CASES))
+
+handoff-timing-%: flow-check-%
+	RFD_VIEWS=$(VIEWS_DIR) RFD_HANDOFF=$(VIEWS_DIR) $(HANDOFF_CASE) RFD_FLOW_CHECKS=$(FLOW_WORK) \
+	  sta -no_splash -exit scripts/handoff_timing.tcl > $(VIEWS_DIR)/handoff_timing_$*.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL) |^handoff_timing" $(VIEWS_DIR)/handoff_timing_$*.log; exit $$status
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -143,7 +176,7 @@ SPEF_fast   = FF
 
 signoff: views
 	mkdir -p $(SIGNOFF_OUT) && rm -f $(OWN_FAILED) && touch $(OWN_FAILED)
-	for check in scan-sim xsim equivalence checks slvt-share; do \
+	for check in views-check scan-sim xsim equivalence checks slvt-share; do \
 	  $(MAKE) --no-print-directory $$check || echo "$$check" >> $(OWN_FAILED); done
 	$(SIGNOFF) run $(SIGNOFF_CFG) --out $(SIGNOFF_OUT)/rfd || echo "signoff" >> $(OWN_FAILED)
 	for corner in slow fast; do \

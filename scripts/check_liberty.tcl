@@ -350,6 +350,9 @@ foreach line [split $annotation "\n"] {
   if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
+    # A port that no cell reads (axi_rlast, say) has no wire to extract.
+    set port [get_ports -quiet $name]
+    if {$port ne "" && ![llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]} continue
     lappend loaded $name
     continue
   }

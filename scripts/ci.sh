@@ -50,7 +50,7 @@ wait
 for log in $logs/flow-check-*.log $logs/floorplan-check.log; do
   grep -E "^FAIL |^(flow_check|check_floorplan):" "$log" | sed "s/^/$(basename "$log" .log): /"
 done
-grep -hE "^eqcheck .*: exit|SIGNOFF" $logs/equivalence-*.log $logs/early.log $logs/bench-ci.log
+grep -hE "^equivalence .*: exit|SIGNOFF" $logs/equivalence-*.log $logs/early.log $logs/bench-ci.log
 echo "ci: $(( $(date +%s) - begin )) s in all"
 if [ -s $logs/failed.txt ]; then
   echo "ci: failed steps: $(tr '\n' ' ' < $logs/failed.txt)"

@@ -3,8 +3,9 @@
 # ============================================================================
 #
 # RFD_DB=.../6_final.odb RFD_VIEWS=build/views RFD_CORNER=slow|fast
-# [RFD_ABSTRACT=1], run by the layout tool. One session writes one corner,
-# because a session with several corners mixes their clock-to-output times.
+# [RFD_ABSTRACT=1], run by the layout tool after scripts/views_spef.tcl. One
+# session writes one corner, because a session with several corners mixes
+# their clock-to-output times.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner   $::env(RFD_CORNER)
@@ -35,9 +36,9 @@ source $platform/setRC.tcl
 # Parasitics
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/${design}_$suffix.spef
+# Written beforehand by scripts/views_spef.tcl with the extraction that the
+# flow check and sign-off use. This tool's own extraction gave 11 % more
+# wire capacitance and 4 ps less setup slack at SS.
 read_spef $views/${design}_$suffix.spef
 
 # ----------------------------------------------------------------------------

@@ -1058,3 +1058,25 @@ sources.VSS = [
   ["M9", 225.080, 116.350],
   ["M9", 225.080, 117.950],
 ]
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The committed views equal the ones that make views writes from the final
+# layout, and the pin-order file equals the one written from the RTL.
+[[rebuilt]]
+committed = "handoff/recifo_rfd.lef"
+built     = "build/views/recifo_rfd.lef"
+
+[[rebuilt]]
+committed = "handoff/recifo_rfd_*.lib"
+built     = "build/views/recifo_rfd_*.lib"
+
+[[rebuilt]]
+committed = "handoff/recifo_rfd_*.sdc"
+built     = "build/views/recifo_rfd_*.sdc"
+
+[[rebuilt]]
+committed = "flow/pin_order.cfg"
+built     = "build/views/pin_order.cfg"
