@@ -29,6 +29,7 @@ include model/model.mk
 
 SIGNOFF     ?= signoff
 SIGNOFF_CFG  = signoff/rfd.toml
+SIGNOFF_ARGS ?=
 SIGNOFF_OUT  = build/signoff
 PLACED_DEF   = $(FLOW_RESULTS)/3_place.def
 FLOORPLAN_DEF = $(FLOW_RESULTS)/2_1_floorplan.def
@@ -178,7 +179,7 @@ signoff: views
 	mkdir -p $(SIGNOFF_OUT) && rm -f $(OWN_FAILED) && touch $(OWN_FAILED)
 	for check in views-check scan-sim xsim equivalence checks slvt-share; do \
 	  $(MAKE) --no-print-directory $$check || echo "$$check" >> $(OWN_FAILED); done
-	$(SIGNOFF) run $(SIGNOFF_CFG) --out $(SIGNOFF_OUT)/rfd || echo "signoff" >> $(OWN_FAILED)
+	$(SIGNOFF) run $(SIGNOFF_CFG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/rfd || echo "signoff" >> $(OWN_FAILED)
 	for corner in slow fast; do \
 	  $(MAKE) --no-print-directory regfile-report-$$corner || echo "regfile-report-$$corner" >> $(OWN_FAILED); done
 	@if [ -s $(OWN_FAILED) ]; then echo "failed: $$(tr '\n' ' ' < $(OWN_FAILED))"; exit 1; fi
