@@ -13,48 +13,131 @@ edge, where it abuts the MC unit and faces the fabric stop. Its clocks,
 resets, configuration ring and scan ports are on the west edge. Ports and
 protocols are specified in the Recifo-RFD Interface Specification, and the
 structure, floorplan and budgets in the Recifo-RFD Design Specification.
-The notes below give what the block expects of the chip around it.
+These notes describe release 1.0, whose views were built from the layout of
+R11, and give what the block expects of the chip around it.
 
 1. Neighbours
 =============
 
-1.1 MC unit
+1.1 Port budgets
+----------------
+
+Each port budget is the share of its clock's period that the outside uses,
+counted from the mean clock arrival at the block's registers. The
+neighbour's logic, the wires between the two blocks and any skew between
+the neighbour's clock and that mean arrival must fit in the share. The
+minimum outside delay is 0 at all ports, so the block meets hold for inputs
+that change at the mean clock arrival or later. The following table gives
+the budgets and the maximum delays that the hand-off SDC of the SS corner
+sets for them (R11).
+
+=========== ============== ======== ===== ======= ========= =========
+Interface   Ports          Clock    Share Outside Input     Output
+                                          (ps)    delay     delay
+                                                  (ps)      (ps)
+=========== ============== ======== ===== ======= ========= =========
+MC request  ``req_*``      core_clk 40 %  271.2   608.194   -65.794
+Window      ``win_*``      core_clk 40 %  271.2   608.194   -65.794
+AXI         ``axi_*``      core_clk 50 %  339.0   675.994   2.006
+Watermarks  ``wm_*``       core_clk 55 %  372.9   709.894   --
+Core reset  ``core_rst_n`` core_clk 50 %  339.0   675.994   --
+Ring        ``ring_*``     ring_clk 40 %  4,000   4,251.177 3,748.823
+Scan, shift bits 0 to 15,  core_clk 40 %  2,000   2,336.994 1,663.006
+            ``scan_en``
+Scan, shift bit 16         ring_clk 40 %  2,000   2,251.177 1,748.823
+=========== ============== ======== ===== ======= ========= =========
+
+The scan rows come from the shift file and the others from the func file,
+and the ring row leaves out ``ring_clk`` itself. Both clocks run at 5.0 ns in
+the shift mode, where each interface keeps its share of that period. The
+functional files give the scan ports the same 40 % of the functional
+periods.
+
+The hand-off SDC counts the budgets from the clock pin of one register, the
+one nearest the mean clock arrival. An input delay is its budget plus that
+register's clock latency at the corner, and an output delay its budget less
+it, with the late latency in the maximum delays and the early one in the
+minimum delays. The minimum delays are thus the early latency at the inputs
+and its negative at the outputs. The following table gives the registers
+and their latencies, which the func and shift files of a corner share
+(R11).
+
+====== ======== ================================================= ======= =======
+Corner Clock    Register                                          Early   Late
+                                                                  (ps)    (ps)
+====== ======== ================================================= ======= =======
+SS     core_clk ``g_lane[2].u_lane.u_unpack.lvl_ac[195]$_DFF_P_`` 286.532 336.994
+SS     ring_clk ``u_cfg.u_ring.base[101]$_DFFE_PP_``              218.949 251.177
+FF     core_clk ``g_lane[2].u_lane.u_idct.row_data[129]$_DFF_P_`` 171.284 197.716
+FF     ring_clk ``u_cfg.u_ring.base[101]$_DFFE_PP_``              133.987 152.057
+====== ======== ================================================= ======= =======
+
+1.2 MC unit
 -----------
 
-The MC unit abuts the north edge. The request pins are at the west end,
-followed by the window pins, in the MC unit's pin order with bits ascending
-from west to east. The outside share of the ``req_`` and ``win_`` budgets is
-40 % of the ``core_clk`` period, 271.2 ps, counted from the mean clock
-arrival at the block's registers. The MC's logic and the wires between the
-two blocks must fit in that share, and clock skew between the MC's registers
-and the block's counts against it.
+The MC unit abuts the north edge. Its pins face the request pins at the
+west end and the window pins east of them (section 5.4). The MC splits
+requests at band edges and clamps coordinates, because the block checks
+neither. It must hold every request field stable while ``req_valid`` is 1
+and ``req_ready`` is 0, and use ``req_gen`` with the same slot generations
+that the watermark sources broadcast.
 
-The MC splits requests at band edges and clamps coordinates, because the
-block checks neither. It must keep a request stable while ``req_ready`` is 0,
-and use ``req_gen`` with the same slot generations that the watermark
-sources broadcast.
+1.3 Throughput
+--------------
 
-1.2 Fabric stop
+The block is built with ``LANES`` = 3 and decodes at most 0.75 tiles per
+``core_clk`` cycle (Recifo-RFD Interface Specification, section 2.5). The
+decoder's worst case needs one tile, one 256-bit beat, per cycle, so at
+that load the block delivers three quarters of it. The lanes have no stall
+input, and dispatch, which feeds them, is the block's only stall point
+(Recifo-RFD Design Specification, section 3.4). When the MC and the fabric
+offer more than the lanes take, the surplus backs up as follows.
+
+#. Returned tiles wait in the 128-slot tile buffer, and the block issues no
+   read while all slots are taken. ``axi_rready`` stays 1, so the fabric
+   sees fewer read addresses and no stalled beat.
+#. The fetch tracker's 8-entry tile queue fills, the gate stops expanding
+   released requests into tiles, and accepted requests wait in the
+   16-entry request queue.
+#. ``req_ready`` falls when the request queue is full, and rises again as
+   requests leave it.
+
+The MC therefore sees the difference only as flow control, through
+``req_ready`` and through cycles without ``win_valid``. An aligned request
+takes one tile for each window, so its windows leave at up to 0.75 per
+cycle. An unaligned request reads W + 1 tiles for each row of W windows,
+which lowers its window rate by the factor W/(W + 1). The testbench's
+workload run, with aligned requests and no AXI or MC stalls, measured 750
+tiles per 1,000 cycles in R11, which is 100 % of ``LANES``/4. The MC can
+count on this rate, less the pauses of commits and of requests that wait
+for their watermarks.
+
+1.4 Fabric stop
 ---------------
 
-The fabric stop is an AXI4 read slave with 256-bit data, reached through the
-``axi_`` pins east of the window pins. Its share of the budget is 50 % of the
-period, 339 ps. Its reset must be ``core_rst_n``, which is the port's
-ARESETn, so that no read is outstanding across a reset of the core.
+The fabric stop is an AXI4 read slave with 256-bit data. It faces the AXI
+read pins, which stand over the tile-buffer macros, and the AXI address pins
+east of them (section 5.4). Its reset must be ``core_rst_n``, which is the
+port's ARESETn, so that no read is outstanding across a reset of the core.
 
 The block issues single 32-byte beats with unique IDs, at most 64
-outstanding, and accepts each R beat while it is out of reset. Returns may
-come in any order. The decoder's worst case needs one beat per cycle, which
-64 outstanding reads sustain while the read latency is at most 64 cycles
-(43.4 ns at 1.475 GHz). Longer latencies reduce the throughput in
-proportion.
+outstanding, and accepts each R beat in the cycle it arrives while the block
+is out of reset. Returns may come in any order. At 0.75 beats per cycle the
+64 outstanding reads keep the lanes busy while the read latency is at most
+85 cycles (64 / 0.75), which is 57.6 ns at 1.475 GHz. Longer latencies
+reduce the throughput in proportion.
 
-1.3 Watermark sources
+``axi_araddr[4:0]``, ``axi_arlen``, ``axi_arsize``, ``axi_arburst``,
+``axi_arcache`` and ``axi_arprot`` are constant, and ``axi_rlast`` and
+``axi_rresp[0]`` are not read. These 27 ports are not timed, and the models
+carry no arcs for them.
+
+1.5 Watermark sources
 ---------------------
 
 Each of the four cores, this one included, drives one group of ``wm_``
-signals. The inputs are registered at the pins, and the outside share is
-55 % of the period, 372.9 ps. A source must follow three rules.
+signals. The inputs are registered at the pins. A source must follow three
+rules.
 
 - It reports, for each of its 16 reference slots, the first luma row of its
   band that is not yet final, or 8191 once the whole band is final.
@@ -67,15 +150,14 @@ The third rule rebuilds the block's table after a core reset, which empties
 it. A source that stops broadcasting after its last update would otherwise
 hold all requests to that picture after a reset.
 
-1.4 Configuration ring
+1.6 Configuration ring
 ----------------------
 
 The block is one node of the configuration ring. It takes bytes on
 ``ring_in`` and passes them on ``ring_out`` one ``ring_clk`` cycle later.
 A packet reaches this node when its hop count equals the number of nodes
 between the point where firmware injects packets and this node, so the
-firmware must know the node's position on the ring. The ring's share of the
-budget is 40 % of the 10 ns period.
+firmware must know the node's position on the ring.
 
 ``ring_clk`` is asynchronous to ``core_clk`` and arrives on its own pin,
 even where the chip derives it from the core's clock. Its frequency must be
@@ -85,21 +167,49 @@ can occur. At 100 MHz against 1.475 GHz the ratio is 14.75.
 2. Resets and configuration
 ===========================
 
-Both resets are synchronous and active low, and each needs its clock running.
-A ``core_rst_n`` pulse of any length resets the whole block, because the
-handshake outputs stay masked until the three-stage reset pipeline has
-reached every unit. Its outside share is 50 % of the period, 339 ps, from
-the core's reset controller. ``ring_rst_n`` must reset the ring master
-together with every node, so that no packet is cut in two.
+Both resets are synchronous and active low, and each needs its clock
+running. The following table gives their effect at the ports, with L the
+first rising edge of the reset's clock that samples the pin low and H the
+first that samples it high (Recifo-RFD Interface Specification, sections
+6.1 and 6.2).
+
+============ =============================== ==============================
+Item         ``core_rst_n``                  ``ring_rst_n``
+============ =============================== ==============================
+From L       ``req_ready``, ``axi_arvalid``, Bytes dropped from L on.
+             ``axi_rready``, ``win_valid`` 0 ``ring_out_vld`` 0 from the
+             from the next cycle             next cycle
+Out of reset Third rising edge after H       First byte taken at the second
+                                             edge that samples the pin high
+Cleared      Request queue, reads, window    Ring-side registers, byte
+             buffer and watermark table.     count, handshake state
+             Configuration marked invalid
+Unchanged    Ring side                       Core configuration and traffic
+============ =============================== ==============================
+
+A ``core_rst_n`` pulse of any length, one edge included, resets the whole
+block, because the four outputs in the table stay masked until the
+three-stage reset pipeline has reached every unit. Watermark broadcasts
+before the block is out of reset are lost.
 
 After every core reset, ``req_ready`` stays 0 until a commit has completed,
-so the reset sequence of the core must include a commit. A commit sent while
-the core is in reset is held on the ring side and completes after the reset.
-A commit whose handshake had already completed when the reset came does
-not count, even though STATUS reads 0.
-A ring reset alone leaves the core running with its loaded configuration,
-but clears the ring-side registers, which must be written again before the
-next commit. The following sequence brings the block up from power-on.
+so the reset sequence of the core must include a commit. A handshake that is
+still waiting for the core's acknowledge when the core leaves reset loads
+the holding copy and serves as that commit, so a commit sent while the core
+is in reset completes after the reset. A handshake that completed before or
+during the reset loads nothing after it, even though STATUS then reads 0,
+and another commit must follow.
+
+``ring_rst_n`` must reset the ring master together with every node, so that
+a packet cut by the reset is dropped and the master starts again with a
+header byte. A ring reset alone leaves the core running with its loaded
+configuration. A commit handshake that was in progress either completes
+with the holding copy's values or is dropped before the core loads
+anything, and the core does not load values written after the commit, as
+long as ``core_clk`` runs at least four times as fast as ``ring_clk``. The
+ring-side registers must be written again before the next commit. The
+holding copy is not reset by either reset. The following sequence brings the
+block up from power-on.
 
 #. Start ``core_clk`` and ``ring_clk`` with both resets asserted.
 #. Release ``ring_rst_n`` and write the configuration registers over the
@@ -115,43 +225,300 @@ best sent between pictures.
 3. Test
 =======
 
-In the shift mode ``scan_en`` is 1 and both clocks run at 200 MHz. The block
-has 17 chains on ``scan_in`` and ``scan_out``. Chains 0 to 15 are on
-``core_clk`` and differ in length by at most one flop, and chain 16 holds
-the ``ring_clk`` flops. Each stage inverts the shifted bit, so a pattern
-leaves a chain of odd length complemented. The chain lengths are given in the
-netlist that is handed over.
+In the shift mode ``scan_en`` is 1 and both clocks run at 200 MHz (5.0 ns).
+All flops are scan flops, and no chain mixes clocks. The following table
+gives the 17 chains of R11 as the scan shift simulation measured them,
+17,760 flops in all. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
+
+================================ ======== ======= ===== ============
+Chains                           Clock    Port    Flops Pattern out
+                                          bits
+================================ ======== ======= ===== ============
+0, 2, 5, 8, 10, 13               core_clk 0 to 15 1,079 Complemented
+1, 3, 4, 6, 7, 9, 11, 12, 14, 15 core_clk 0 to 15 1,080 True
+16                               ring_clk 16      486   True
+================================ ======== ======= ===== ============
+
+The scan flop has only an inverted output and drives the next stage from
+it, so each stage inverts the shifted bit and the pattern generator must
+model the inversion. A pattern shifted through a chain of odd length leaves
+it complemented (Recifo-RFD Design Specification, section 4.4). The scan
+ports are added with the chains and are tied off in the RTL.
+
+The shift files ``recifo_rfd_shift_SS.sdc`` and ``recifo_rfd_shift_FF.sdc``
+give both clocks 5.0 ns, hold ``scan_en`` at 1 and bound the paths between
+the clocks to 5.0 ns. They give chains 0 to 15 and ``scan_en`` the budgets
+of ``core_clk`` and chain 16 those of ``ring_clk`` (section 1.1). With the
+constant on the scan flops' SE pins (section 5.3), the budget of
+``scan_en`` applies to its paths to the clock gates. The layout bounded the
+paths from ``scan_en`` to one shift period, so ``scan_en`` may change only
+while both clocks run at the shift period. No hand-off file times its
+change at the scan flops, because both modes hold it constant there.
 
 4. Power
 ========
 
-The block is fed on M9, at supply sites spaced 40 um apart on each rail.
-Its static IR drop is held to 2 % per rail at TT, measured from those
-sites with the workload's activity and macro powers estimated from abstract
-models. The drop in the chip's grid between the bumps and the block's M9
-sites adds to the block's, so the chip's budget for each rail must
-cover the sum of the two.
+4.1 Supply sites
+----------------
+
+The block's grid ends in a mesh of M8 and M9 straps. The M9 straps are
+2.0 um wide, run north to south from y = 1.071 to 120.429 um, and are the
+``VDD`` and ``VSS`` pins of the abstract. Each rail has 40 of them at a
+pitch of 6.0 um, centred at x = 6.08 to 240.08 um for VDD and x = 3.08 to
+237.08 um for VSS (R11). Positions are given from the block's origin at its
+south-west corner.
+
+The chip's bumps feed the block at supply sites on M9, 40 um apart in x and
+in y on each rail. The sites of the two rails interleave on a 20 um grid,
+VDD where both indices are even and VSS where both are odd, and the array is
+centred on the die (Recifo-RFD Design Specification, section 6.2). With
+16 um pads the rule gives 18 sites on each rail at the following centres.
+
+::
+
+   VDD at x = 11.5 + 40i, y = 10.75 + 40j   (i = 0 to 5, j = 0 to 2)
+   VSS at x = 31.5 + 40i, y = 30.75 + 40j
+
+A pad covers three straps of its rail at 12 sites and two at 6, and feeds
+each along its whole 16 um. Sign-off therefore fed each rail at 480 points
+on 16 of its 40 straps. The chip's grid must deliver both rails at these
+sites on M9.
+
+4.2 Power and IR drop
+---------------------
+
+Power and static IR drop are taken at TT (0.70 V), in the func mode, with
+the activity of the testbench's workload run (4,477.9 ns). The following
+table gives the sign-off figures of R11.
+
+=============== =============================================
+Figure          R11
+=============== =============================================
+Total power     187.9 mW
+Standard cells  55.8 mW (sequential 25.5, combinational 20.9,
+                clock 9.3 mW)
+SRAM macros, 14 132.1 mW
+Leakage         2.0 mW, of which 1.8 mW in the macros
+IR drop, VDD    9.79 mV, 1.40 %, at ``u_obuf.g_ram[3]``
+IR drop, VSS    9.03 mV, 1.29 %, at ``u_obuf.g_ram[5]``
+=============== =============================================
+
+The power and the drop are estimates. The kit's fakeregfile macros are
+abstract models with no characterized power, so sign-off counts each macro
+at its Liberty power at the workload's activity, 8.1 to 8.2 mW (113.9 mW
+for the 14), plus the figure that the requirements give for IR analysis,
+1.8 mW for each fakeregfile_128x64 and 1.1 mW for each fakeregfile_64x64
+(18.2 mW). The activity comes from a simulation without cell delays, so
+glitch power is left out.
+
+The drop was analysed with ideal supplies at the 480 feed points of each
+rail, and current density was not checked. Of a budget of 2 % per rail,
+14.0 mV at 0.70 V, the block takes 1.40 % of VDD and 1.29 % of VSS. The
+drop of the chip's grid between the bumps and the block's M9 adds to these,
+so it must stay within 0.60 % (4.21 mV) on VDD and 0.71 % (4.97 mV) on VSS.
 
 5. Hand-off views
 =================
 
-The repository's Makefile builds the following views from the final layout.
-None of them has been built yet.
+5.1 Views
+---------
 
-================ ============================================================
-View             Content
-================ ============================================================
-GDS              Layout with standard cells and macros merged
-Abstract LEF     Outline, pins with their layers, and obstructions
-Liberty, SS      Timing model at 0.63 V, 100 C, for setup and hold
-Liberty, FF      Timing model at 0.77 V, 0 C, for hold
-Netlist          Final netlist, with the scan chains and clock tree as laid
-                 out
-SPEF             Extracted parasitics, for flat timing of the chip
-SDC              Constraints of the ``func`` and ``shift`` modes
-Pin-order file   Order of the pins on the north and west edges
-================ ============================================================
+``make views`` writes the views from the final layout into ``build/views``.
+The following table lists them for release 1.0, built from the layout of
+R11. SS is the kit's corner at 0.63 V and 100 C, and FF the one at 0.77 V
+and 0 C.
 
-The Liberty models time only the block's ports. Paths inside the block are
-covered by the block's sign-off, and a flat timing run of the chip needs the
-netlist and the SPEF.
+=============== ============================ ====== ============
+View            File                         Corner Kept in
+=============== ============================ ====== ============
+Abstract LEF    ``recifo_rfd.lef``           any    ``handoff/``
+Timing model    ``recifo_rfd_SS.lib``        SS     ``handoff/``
+Timing model    ``recifo_rfd_FF.lib``        FF     ``handoff/``
+SDC, func mode  ``recifo_rfd_func_SS.sdc``,  SS, FF ``handoff/``
+                ``recifo_rfd_func_FF.sdc``
+SDC, shift mode ``recifo_rfd_shift_SS.sdc``, SS, FF ``handoff/``
+                ``recifo_rfd_shift_FF.sdc``
+Pin-order file  ``pin_order.cfg``            any    ``flow/``
+GDS             ``recifo_rfd.gds``           any    built only
+Netlist         ``recifo_rfd.v``             any    built only
+SPEF            ``recifo_rfd_SS.spef``,      SS, FF built only
+                ``recifo_rfd_FF.spef``
+=============== ============================ ====== ============
+
+The views are built in the following order.
+
+#. OpenROAD extracts the SPEF from the final DEF with the kit's extraction
+   rules (``scripts/views_spef.tcl``), the extraction that the flow check
+   and sign-off use. The FF file is a copy of the SS one, since sign-off
+   also uses one set of parasitics at all corners. The layout tool's own
+   extraction is not used, because on the layout of R11 it gave 11 % more
+   wire capacitance and 4 ps less setup slack at SS.
+#. The layout tool reads the final database, the kit's Liberty of one
+   corner, the SRAM models, the functional constraints without port
+   drivers and that SPEF, and writes the timing model of the corner
+   (``scripts/views.tcl``). One session writes one corner, because a
+   session with several corners mixes their clock-to-output times. The SS
+   session also writes the abstract.
+#. The GDS and the netlist are copied from the final layout. The GDS holds
+   the kit's standard-cell layouts. The kit has no layout of the
+   fakeregfile macros, so their 14 instances refer to empty cells, and the
+   chip's merge must provide them.
+#. ``scripts/pin_order.tcl`` writes the pin-order file from the RTL port
+   list.
+#. ``scripts/handoff_sdc.tcl`` writes the SDC of each mode and corner from
+   the constraints of that mode, timed on the netlist and SPEF as the flow
+   check times them. Each file is self-contained and holds its port delays
+   as plain numbers (section 1.1). Its header names the commit of the
+   constraints and the sha256 of the netlist and of the SPEF, the latter
+   without its ``*DATE`` line.
+
+The models rest on the kit's NLDM Liberty at SS and FF and on the Liberty
+of the fakeregfile SRAMs. The SRAM models carry a typical view only, so
+their delays get twice the derate of the cells (0.90 early and 1.10 late,
+against 0.95 and 1.05), and every figure on a path through a macro is an
+estimate. At the ports this applies to ``win_ready`` alone, whose paths
+reach the macros' read enables.
+
+The committed views are generated files, and each names its generator in
+its first lines. Sign-off's rebuilt check compares each of them, and the
+pin-order file, with the file that ``make views`` has just written from the
+final layout, since ``make signoff`` builds the views first. The check was
+added after R11, whose sign-off reports it as not applicable. The GDS, the
+netlist and the SPEF are not committed and are handed over from
+``build/views`` of the release run.
+
+5.2 Checks of the views
+-----------------------
+
+``make views-check`` holds the views against the block and the layout in
+three steps, and passed on the views of R11. The first step
+(``scripts/check_liberty.tcl``) times each model as a top reads it and the
+flat netlist with its SPEF, both with the functional constraints, and
+compares setup, hold and clock-to-output at 38 ports, 152 figures at each
+corner. A model figure may be 2.0 ps more optimistic and 20.0 ps more
+pessimistic than the block's. The following table gives its results.
+
+========================= =========================== ===========================
+Item                      SS, R11                     FF, R11
+========================= =========================== ===========================
+Operating point           0.63 V, 100 C               0.77 V, 0 C
+Ports                     1,168 in model and netlist, 1,168 in model and netlist,
+                          1,140 timed in both         1,140 timed in both
+Clock-to-output           within 0.93 ps              within 0.49 ps
+Most optimistic figure    0.30 ps                     0.11 ps
+Pessimistic beyond 2.0 ps 8 figures, at most 18.38 ps 7 figures, at most 9.52 ps
+========================= =========================== ===========================
+
+The pessimistic figures are setup and hold at ``win_ready``,
+``axi_arready`` and ``ring_in``. The largest is the hold of ``ring_in[7]``
+at SS, 29.9 ps in the model against 11.5 ps in the block. The check
+attributes them to the layout tool's timer, which wrote the models and
+whose delay calculation differs from OpenSTA's on some cells. A pessimistic
+figure costs the top margin and hides nothing, so the check allows up to
+the setup uncertainty.
+
+The second step (``scripts/check_abstract.tcl``) reads the abstract with the
+kit's technology LEF, without warnings, and holds it against the final DEF
+and the pin-order file. It found a CLASS BLOCK macro of 243.000 x
+121.500 um, equal to the die, 1,170 pins with the DEF's shapes and the
+1,168 signal pins in the file's order (R11). It requires the OBS on M1 to
+M7, the block's signal layers, to leave no open region, and lists without
+judging it the OBS that the abstract also has on M8, M9 and the
+threshold-voltage layers.
+
+The third step times the hand-off netlist, SPEF and SDC in a fresh OpenSTA
+session with the kit's Liberty alone, and compares the worst slack with
+that of the flow check, within 1 ps. All names in the SDC matched, and no
+endpoint was unconstrained. The following table gives the slacks (R11).
+
+===== ====== ===== ============ =========== ==========
+Mode  Corner Check Hand-off     Flow check  Difference
+===== ====== ===== ============ =========== ==========
+func  SS     setup +19.02 ps    +19.0 ps    +0.02 ps
+shift SS     setup +1,892.85 ps +1,892.8 ps +0.05 ps
+func  FF     hold  +8.39 ps     +8.4 ps     -0.01 ps
+shift FF     hold  +8.39 ps     +8.4 ps     -0.01 ps
+===== ====== ===== ============ =========== ==========
+
+5.3 Timing with the views
+-------------------------
+
+The block's internal paths are covered by its sign-off. A timing run of the
+chip uses either the model of the corner in place of the block, or the
+netlist with its SPEF for flat timing. The following notes apply.
+
+- Read a kit Liberty file before the models and the SDC, because the first
+  file read sets the units. The SDC's times are in ps and its loads in fF,
+  while the SRAM models are in ns and pF.
+- The views were built with the first file in sort order of each cell group
+  and threshold voltage at the corner. The kit ships two SIMPLE_RVT_FF
+  files, and the views use the first,
+  ``asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz``.
+- The models' clock-to-output arcs carry no OCV derate, while their setup
+  and hold arcs include it. A top that derates the model like one of its
+  own cells (1.05 late, 0.95 early) therefore matches flat timing. A top
+  that does not is optimistic by about 5 % of the clock-to-output, for
+  setup and for hold. A timing session on the SS model of R11 gave a late
+  clock-to-output at ``req_ready`` of 635.0 ps with the derate and 604.8 ps
+  without it, and an early one of 501.8 ps and 528.2 ps.
+- Each clock-to-output arc is written twice, the early times in the group
+  with an ``sdf_cond`` and the late times in the other. OpenSTA, with which
+  the models were checked, takes the larger for setup and the smaller for
+  hold.
+- The models hold no clock uncertainty. The block was closed with 20 ps
+  for setup and 8 ps for hold, and the top adds its own.
+- Flat timing must read the fakeregfile models and give them the doubled
+  derate of section 5.1, as the SDC does.
+- The SDC files are per mode and corner, because the port delays hold that
+  corner's clock latency. A file must be used only with the kit's Liberty
+  and the model of its corner.
+- The SDCs drive each input with a BUFx4_ASAP7_75t_R, with no slew at its
+  input, and load each output with 4 fF, as the block was closed. The models
+  were written without these drivers, so the top's cells drive them.
+- The shift files hold ``scan_en`` at 1 on the port. OpenSTA passes no
+  rising clock edge through a clock gate whose SE pin is constant, so the
+  registers behind the gates are then untimed. A timer that does the same
+  must put the constant on the SE pins of the scan flops (cells
+  ``SDFH*``) instead of the port, as the block's checks do.
+
+5.4 Placement and pins
+----------------------
+
+The abstract is a CLASS BLOCK macro of 243.000 x 121.500 um with its origin
+at the south-west corner (R11). Its OBS covers the whole die on all layers
+from M1 to M9 and on the threshold-voltage layers, and the pins lie inside
+it. The top therefore cannot route over the block, and connects to it only
+at the signal pins on its edges and at the supply sites (section 4.1).
+North pins are M5 shapes of 0.024 x 0.240 um and west pins M4 shapes of
+0.240 x 0.024 um, each on a routing track of its layer.
+
+``flow/pin_order.cfg`` lists the 1,168 signal pins by edge and group, the
+north pins from west to east and the west pins from north to south. The
+bits of each bus ascend in that direction. The MC unit must match the
+request and window groups, and the fabric stop the AXI read and AXI address
+groups. The following table gives the groups as placed in R11, with the pin
+centres of the abstract.
+
+===== =========== ==== ===== ====================== ==============
+Edge  Group       Pins Layer Span (um)              Pitch (um)
+===== =========== ==== ===== ====================== ==============
+North Request     48   M5    x = 2.076 to 8.844     0.144
+North Window      652  M5    x = 23.052 to 144.636  0.144 or 0.192
+North AXI read    267  M5    x = 158.700 to 206.124 0.144 or 0.192
+North AXI address 68   M5    x = 220.188 to 229.836 0.144
+North Watermarks  76   M5    x = 229.980 to 240.780 0.144
+West  Ring        20   M4    y = 75.852 to 66.732   0.48
+West  Core reset  1    M4    y = 62.748             --
+West  Core clock  1    M4    y = 60.732             --
+West  Scan        35   M4    y = 58.764 to 42.444   0.48
+===== =========== ==== ===== ====================== ==============
+
+Inside each north group the ports follow the tables of the Recifo-RFD
+Interface Specification, section 1, with valid and ready first. The
+request group runs ``req_valid``, ``req_ready``, ``req_pic``, ``req_gen``,
+``req_core``, ``req_plane``, ``req_x``, ``req_y``, ``req_w``, ``req_h`` and
+``req_tag``. The AXI read group runs ``axi_rvalid``, ``axi_rready``,
+``axi_rdata``, ``axi_rid``, ``axi_rresp`` and ``axi_rlast``. From north to
+south the west edge holds ``ring_clk``, ``ring_rst_n``, ``ring_in_vld``,
+``ring_in``, ``ring_out_vld`` and ``ring_out``, then ``core_rst_n``,
+``core_clk``, ``scan_en``, ``scan_in`` and ``scan_out``.
