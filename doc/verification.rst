@@ -14,9 +14,9 @@ from the specifications, independently of the RTL. Two Murphi models check
 the fetch ordering and the decompression pipeline before their RTL is
 written. Sign-off then checks the testbench on the RTL and the netlists,
 with coverage and mutants, and project scripts check the targets
-that sign-off does not measure. The results quoted below are those of the
-runs on commit 15355c5 and of the whole sign-off run R06 in ``runs/``,
-except where a section names another run.
+that sign-off does not measure. Each result below names the command or
+the run in ``runs/`` that gave it. The model results of section 2 are from
+``make model`` on commit 239a509.
 
 1. Reference model
 ==================
@@ -71,8 +71,7 @@ testbench test. The following table gives the two models.
 
 Both models pass, and nine seeded faults are each caught. The fetch model
 has 1,032 states at four slots and three IDs. The pipeline model has 5.25
-million states at four lanes and four credits and runs in about three
-minutes. It leaves out liveness (a credit-conservation invariant stands in),
+million states at four lanes and four credits and took 156 s. It leaves out liveness (a credit-conservation invariant stands in),
 the window buffer's macro latency, ``win_err`` and reset. It showed that the
 register file has no slack when dispatch pops every cycle, so the aligner
 must read exactly one cycle after the last register-file write of its tile.
