@@ -31,8 +31,8 @@ set_propagated_clock [get_clocks {ring_clk}]
 
 # The SRAM models carry a typical view only, so they get twice the derate.
 set_timing_derate -cell_delay -early 0.95
-set_timing_derate -net_delay -early 0.95
 set_timing_derate -cell_delay -late 1.05
+set_timing_derate -net_delay -early 0.95
 set_timing_derate -net_delay -late 1.05
 set_timing_derate -cell_delay -early 0.9 [get_lib_cells {*/fakeregfile_128x64}]
 set_timing_derate -cell_delay -late 1.1 [get_lib_cells {*/fakeregfile_128x64}]

@@ -382,6 +382,18 @@ foreach {section commands} $sections {
       }
     }
   }
+  # The timer writes derates on library cells in no fixed order, so they
+  # follow the global ones sorted by cell.
+  if {$section eq "On-chip variation"} {
+    set ranked [lmap key [dict keys $grouped] {
+      list [lindex [lsearch -inline $key {@object lib_cells *}] 2] $key
+    }]
+    set sorted [dict create]
+    foreach item [lsort -index 0 [lsort -index 1 $ranked]] {
+      dict set sorted [lindex $item 1] [dict get $grouped [lindex $item 1]]
+    }
+    set grouped $sorted
+  }
   dict for {key names} $grouped {
     if {[llength $names]} {
       set at [lsearch -exact $key @ports]
