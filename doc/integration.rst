@@ -14,7 +14,8 @@ resets, configuration ring and scan ports are on the west edge. Ports and
 protocols are specified in the Recifo-RFD Interface Specification, and the
 structure, floorplan and budgets in the Recifo-RFD Design Specification.
 These notes describe release 1.0, whose views were built from the layout of
-R11, and give what the block expects of the chip around it.
+R11 and again, equal to them, by the release run R12. They give what the
+block expects of the chip around it.
 
 1. Neighbours
 =============

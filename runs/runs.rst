@@ -14,7 +14,8 @@ ps. Up to R03 the area is the synthesized cell area. From then on it is the
 area of the placed cells and macros, which the core holds at 62 % at the
 floorplan. Runs R04 to R06 were made on top of commit 54da950, and R07 to
 R10 on top of commit cc2a0a2, with the changes that their records describe.
-R11 was made from a clean checkout of commit b4ade9c.
+R11 was made from a clean checkout of commit b4ade9c, and the release run
+R12 from one of the release commit 7488fa1.
 
 ===== ================ ========= ========== ========= ========== ===== ========= =========
 Run   Stage reached    WNS (ps)  TNS (ps)   Hold (ps) Overflow   DRC   Area      Commit
@@ -31,6 +32,7 @@ R08   Sign-off         +19.6 (2) 0          +8.4 (2)  0          0     19,282   
 R09   Finish           +15.0     0          +8.3      0          0     --        cc2a0a2
 R10   Sign-off         +19.0 (2) 0          +8.4 (2)  0          0     19,282    cc2a0a2
 R11   Sign-off         +19.0 (2) 0          +8.4 (2)  0          0     19,282    b4ade9c
+R12   Release          +19.0 (2) 0          +8.4 (2)  0          0     19,282    7488fa1
 ===== ================ ========= ========== ========= ========== ===== ========= =========
 
 (1) Synthesis' own estimate at LANES = 4.
