@@ -17,10 +17,12 @@ STAMP_DIR := build/stamps
 .PHONY: FORCE
 FORCE:
 
+# CI runs several make calls side by side, so each writes its own temporary
+# file.
 $(STAMP_DIR)/%.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(STAMP_INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(STAMP_INPUTS_$*) > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 
 include tools/tools.mk
 include flow/flow.mk
