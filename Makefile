@@ -47,6 +47,7 @@ help:
 	@echo "make route        clock tree and routing"
 	@echo "make eco          repair of the routed layout"
 	@echo "make views        hand-off views in build/views"
+	@echo "make top-trial    top-level trial around the committed abstract"
 	@echo "make images       layout pictures in doc/images"
 	@echo "make checks       floorplan, scan, Vt and register-file reports"
 	@echo "make xsim         four-state reset simulation of the RTL"
@@ -113,11 +114,13 @@ views: finish
 	  openroad -exit -no_splash scripts/views_spef.tcl > $(VIEWS_DIR)/views_spef.log 2>&1 \
 	  || (tail -5 $(VIEWS_DIR)/views_spef.log; exit 1)
 	cp $(VIEWS_DIR)/recifo_rfd_SS.spef $(VIEWS_DIR)/recifo_rfd_FF.spef
-	$(VIEWS_RUN) RFD_CORNER=slow RFD_ABSTRACT=1 $(LAYOUT_EXE) -exit scripts/views.tcl > $(VIEWS_DIR)/views_slow.log 2>&1 \
+	$(VIEWS_RUN) RFD_CORNER=slow $(LAYOUT_EXE) -exit scripts/views.tcl > $(VIEWS_DIR)/views_slow.log 2>&1 \
 	  || (tail -5 $(VIEWS_DIR)/views_slow.log; exit 1)
 	$(VIEWS_RUN) RFD_CORNER=fast $(LAYOUT_EXE) -exit scripts/views.tcl > $(VIEWS_DIR)/views_fast.log 2>&1 \
 	  || (tail -5 $(VIEWS_DIR)/views_fast.log; exit 1)
-	sed -i '1s|^# generated-by:.*|# recifo_rfd.lef  Abstract of recifo_rfd, written by scripts/views.tcl|' $(VIEWS_DIR)/recifo_rfd.lef
+	RFD_DEF=$(FLOW_RESULTS)/6_final.def RFD_LEF=$(VIEWS_DIR)/recifo_rfd.lef \
+	  openroad -python -exit scripts/abstract_lef.py > $(VIEWS_DIR)/abstract_lef.log 2>&1 \
+	  || (tail -5 $(VIEWS_DIR)/abstract_lef.log; exit 1)
 	for corner in SS FF; do \
 	  sed -i "1s|^/\* generated-by:.*|/* recifo_rfd_$$corner.lib  Timing model of recifo_rfd at $$corner, written by scripts/views.tcl */|" \
 	    $(VIEWS_DIR)/recifo_rfd_$$corner.lib; done
@@ -137,10 +140,52 @@ handoff-sdc-%:
 views-check:
 	RFD_VIEWS=$(VIEWS_DIR) sta -threads 4 -no_splash -exit scripts/check_liberty.tcl > $(VIEWS_DIR)/check_liberty.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|MISMATCH) |^check_liberty" $(VIEWS_DIR)/check_liberty.log | tail -20; exit $$status
-	RFD_LEF=$(VIEWS_DIR)/recifo_rfd.lef RFD_DEF=$(FLOW_RESULTS)/6_final.def RFD_PIN_ORDER=$(VIEWS_DIR)/pin_order.cfg \
-	  openroad -threads 4 -exit -no_splash scripts/check_abstract.tcl > $(VIEWS_DIR)/check_abstract.log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL) |^check_abstract" $(VIEWS_DIR)/check_abstract.log; exit $$status
+	$(MAKE) --no-print-directory abstract-check ABSTRACT_PIN_ORDER=$(VIEWS_DIR)/pin_order.cfg
 	$(MAKE) --no-print-directory -j 4 $(addprefix handoff-timing-,$(HANDOFF_CASES))
+
+# The abstract against the final layout: its pins, their order and size
+# (check_abstract.tcl), and the pins' access and the obstructions' cover
+# (check_abstract_access.py). CI holds the committed abstract against its
+# own layout.
+ABSTRACT_LEF       ?= $(VIEWS_DIR)/recifo_rfd.lef
+ABSTRACT_PIN_ORDER ?= flow/pin_order.cfg
+ABSTRACT_LOGS       = $(SIGNOFF_OUT)/abstract
+.PHONY: abstract-check abstract-check-negative
+abstract-check:
+	mkdir -p $(ABSTRACT_LOGS)
+	RFD_LEF=$(ABSTRACT_LEF) RFD_DEF=$(FINAL_DEF) RFD_PIN_ORDER=$(ABSTRACT_PIN_ORDER) \
+	  openroad -threads 4 -exit -no_splash scripts/check_abstract.tcl > $(ABSTRACT_LOGS)/check_abstract.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL) |^check_abstract" $(ABSTRACT_LOGS)/check_abstract.log; exit $$status
+	RFD_LEF=$(ABSTRACT_LEF) RFD_DEF=$(FINAL_DEF) \
+	  openroad -python -exit scripts/check_abstract_access.py > $(ABSTRACT_LOGS)/check_abstract_access.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL) |^     |^check_abstract_access|^error" $(ABSTRACT_LOGS)/check_abstract_access.log; exit $$status
+
+# The access check must fail the release 1.0 abstract and a copy of the
+# committed one with seeded faults.
+abstract-check-negative:
+	scripts/abstract_check_negative.sh $(FINAL_DEF) handoff/recifo_rfd.lef $(ABSTRACT_LOGS)/negative
+
+# ----------------------------------------------------------------------------
+# Top-level trial
+# ----------------------------------------------------------------------------
+
+# A small top around the committed abstract, routed by the flow's router,
+# with a power grid joined to the block, and timed with the SS model.
+# TRIAL_LEF names another abstract, e.g. tests/abstract/recifo_rfd_v1.0.lef.
+TRIAL_LEF ?= handoff/recifo_rfd.lef
+TRIAL_LIB ?= handoff/recifo_rfd_SS.lib
+TRIAL_DIR ?= build/top_trial
+TRIAL_RUN  = RFD_TRIAL_LEF=$(TRIAL_LEF) RFD_TRIAL_LIB=$(TRIAL_LIB) RFD_PIN_ORDER=flow/pin_order.cfg RFD_TRIAL_DIR=$(TRIAL_DIR)
+.PHONY: top-trial
+top-trial:
+	rm -rf $(TRIAL_DIR)
+	mkdir -p $(TRIAL_DIR)
+	$(TRIAL_RUN) $(LAYOUT_EXE) -exit scripts/top_trial.tcl > $(TRIAL_DIR)/top_trial.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL) |^top_trial|^error" $(TRIAL_DIR)/top_trial.log; exit $$status
+	$(TRIAL_RUN) openroad -python -exit scripts/check_top_trial.py > $(TRIAL_DIR)/check_top_trial.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL) |^     |^check_top_trial|^error" $(TRIAL_DIR)/check_top_trial.log; exit $$status
+	$(TRIAL_RUN) openroad -exit -no_splash scripts/top_trial_timing.tcl > $(TRIAL_DIR)/top_trial_timing.log 2>&1; \
+	  status=$$?; sed -n '/^top_trial_timing: block-boundary/,$$p' $(TRIAL_DIR)/top_trial_timing.log; exit $$status
 
 handoff-timing-%: flow-check-%
 	RFD_VIEWS=$(VIEWS_DIR) RFD_HANDOFF=$(VIEWS_DIR) $(HANDOFF_CASE) RFD_FLOW_CHECKS=$(FLOW_WORK) \
@@ -159,6 +204,12 @@ images:
 	$(PYTHON_EXE) scripts/floorplan_image.py $(FLOW_RESULTS)/6_final.def doc/images/rfd_floorplan.png
 	QT_QPA_PLATFORM=offscreen RFD_DEF=$(FLOW_RESULTS)/6_final.def RFD_IMAGE=doc/images/rfd_layout.png RFD_IMAGE_WIDTH=700 \
 	  openroad -exit -no_splash scripts/layout_image.tcl
+
+# After make top-trial
+.PHONY: top-trial-image
+top-trial-image:
+	QT_QPA_PLATFORM=offscreen RFD_TRIAL_DIR=$(TRIAL_DIR) RFD_TRIAL_LEF=$(TRIAL_LEF) RFD_IMAGE=doc/images/rfd_top_trial.png \
+	  openroad -exit -no_splash scripts/top_trial_image.tcl
 
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
@@ -179,7 +230,7 @@ SPEF_fast   = FF
 
 signoff: views
 	mkdir -p $(SIGNOFF_OUT) && rm -f $(OWN_FAILED) && touch $(OWN_FAILED)
-	for check in views-check scan-sim xsim equivalence checks slvt-share; do \
+	for check in views-check abstract-check-negative top-trial scan-sim xsim equivalence checks slvt-share; do \
 	  $(MAKE) --no-print-directory $$check || echo "$$check" >> $(OWN_FAILED); done
 	$(SIGNOFF) run $(SIGNOFF_CFG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/rfd || echo "signoff" >> $(OWN_FAILED)
 	for corner in slow fast; do \

@@ -160,16 +160,31 @@ dict for {name def_pin} $def_pins {
   if {$lef_direction ne $def_direction || $lef_use ne $def_use} {
     lappend faults "$name is $lef_direction $lef_use in the LEF, $def_direction $def_use in the DEF"
   }
-  if {$lef_shapes ne $def_shapes} {
+  # Each DEF shape lies in a LEF shape of its layer. The LEF may add the
+  # pin's own metal, which scripts/check_abstract_access.py holds against
+  # the layout.
+  set inside 1
+  foreach def_shape $def_shapes {
+    lassign $def_shape layer left bottom right top
+    set found 0
+    foreach lef_shape $lef_shapes {
+      lassign $lef_shape lef_layer lef_left lef_bottom lef_right lef_top
+      if {$lef_layer eq $layer && $lef_left <= $left && $lef_bottom <= $bottom && $lef_right >= $right && $lef_top >= $top} {
+        set found 1
+      }
+    }
+    if {!$found} { set inside 0 }
+  }
+  if {!$inside} {
     lappend faults "$name LEF [describe $lef_shapes]; DEF [describe $def_shapes]"
     continue
   }
-  if {$def_use eq "SIGNAL"} {
-    if {[llength $lef_shapes] != 1} {
-      lappend faults "$name has [llength $lef_shapes] shapes"
+  if {$def_use ne "POWER" && $def_use ne "GROUND"} {
+    if {[llength $def_shapes] != 1} {
+      lappend faults "$name has [llength $def_shapes] shapes in the DEF"
       continue
     }
-    set shape [lindex $lef_shapes 0]
+    set shape [lindex $def_shapes 0]
     dict incr layers [lindex $shape 0]
     dict incr sides [side_of $shape]
     if {[side_of $shape] eq "inside"} { lappend faults "$name touches no edge of the die" }
@@ -221,7 +236,15 @@ foreach {source pins} [list LEF $lef_pins DEF $def_pins] {
         lappend faults "$name of the pin-order file is not in the $source"
         continue
       }
-      set shape [lindex [dict get $pins $name] 2 0]
+      # The shape on the die edge; the LEF may add the pin's own metal inside.
+      set shapes [lindex [dict get $pins $name] 2]
+      set shape [lindex $shapes 0]
+      foreach candidate $shapes {
+        if {[side_of $candidate] ne "inside"} {
+          set shape $candidate
+          break
+        }
+      }
       if {$shape eq ""} {
         lappend faults "$name has no shape in the $source"
         continue
@@ -246,53 +269,7 @@ result pin_order [expr {[dict size $listed] > 0 && ![llength $faults]}] \
 foreach fault [lrange $faults 0 19] { puts "     $fault" }
 if {[llength $faults] > 20} { puts "     and [expr {[llength $faults] - 20}] more" }
 
-# ----------------------------------------------------------------------------
-# Obstructions
-# ----------------------------------------------------------------------------
-
-# M1 to M7 carry the block's own wiring, so each must be closed to a top's
-# router over the whole die, pins aside.
-set obstructions [dict create]
-foreach box [$master getObstructions] {
-  dict lappend obstructions [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set pin_shapes [dict create]
-dict for {name lef_pin} $lef_pins {
-  foreach shape [lindex $lef_pin 2] { dict lappend pin_shapes [lindex $shape 0] [lrange $shape 1 4] }
-}
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-  set covered [odb::newSetFromRect 0 0 0 0]
-  set count 0
-  foreach kind {obstructions pin_shapes} {
-    if {![dict exists [set $kind] $layer]} continue
-    foreach rect [dict get [set $kind] $layer] {
-      set covered [odb::orSet $covered [odb::newSetFromRect {*}$rect]]
-      if {$kind eq "obstructions"} { incr count }
-    }
-  }
-  set open [llength [odb::getPolygons [odb::subtractSet [odb::newSetFromRect 0 0 $width $height] $covered]]]
-  result "obs $layer" [expr {$count > 0 && $open == 0}] "$count OBS rectangles, $open open regions left by them and the pins"
-}
-set others {}
-foreach layer [lsort [dict keys $obstructions]] {
-  if {$layer ni {M1 M2 M3 M4 M5 M6 M7}} { lappend others $layer }
-}
-puts "     OBS also on: $others"
-
-# Pins under an OBS of their own layer, for the record
-set buried [dict create]
-dict for {name lef_pin} $lef_pins {
-  foreach shape [lindex $lef_pin 2] {
-    set layer [lindex $shape 0]
-    if {![dict exists $obstructions $layer]} continue
-    set rest [odb::newSetFromRect {*}[lrange $shape 1 4]]
-    foreach rect [dict get $obstructions $layer] { set rest [odb::subtractSet $rest [odb::newSetFromRect {*}$rect]] }
-    if {![llength [odb::getPolygons $rest]]} {
-      dict incr buried $layer
-      break
-    }
-  }
-}
-puts "     pins lying wholly under an OBS of their layer, by layer: {$buried}"
+# The obstructions and the pins' access are held against the layout by
+# scripts/check_abstract_access.py.
 
 finish

@@ -37,13 +37,18 @@ step equivalence-synth equivalence-synth &
 step layout eco
 wait
 
-# Checks of the routed layout, side by side
+# Checks of the routed layout, side by side. The committed abstract is held
+# against this layout, the access check must fail on faulty abstracts, and
+# the top-level trial routes and powers the committed abstract.
 for check in func-slow func-fast shift-slow shift-fast; do
   step flow-check-$check flow-check-$check &
 done
 step equivalence-layout equivalence-layout &
 step early early-check &
 step floorplan-check floorplan-check &
+step abstract-check abstract-check ABSTRACT_LEF=handoff/recifo_rfd.lef &
+step abstract-negative abstract-check-negative &
+step top-trial top-trial &
 wait
 
 # Results
@@ -51,6 +56,8 @@ for log in $logs/flow-check-*.log $logs/floorplan-check.log; do
   grep -E "^FAIL |^(flow_check|check_floorplan):" "$log" | sed "s/^/$(basename "$log" .log): /"
 done
 grep -hE "^equivalence .*: exit|SIGNOFF" $logs/equivalence-*.log $logs/early.log $logs/bench-ci.log
+grep -hE "^(FAIL|PASS negative) |^(check_abstract|check_abstract_access|check_top_trial):|^PASS slack" \
+  $logs/abstract-check.log $logs/abstract-negative.log $logs/top-trial.log
 echo "ci: $(( $(date +%s) - begin )) s in all"
 if [ -s $logs/failed.txt ]; then
   echo "ci: failed steps: $(tr '\n' ' ' < $logs/failed.txt)"

@@ -320,8 +320,10 @@ proc sha256 {file} { lindex [exec sha256sum $file] 0 }
 
 # The SPEF's date line changes with every extraction, so it is left out.
 proc spef_sha256 {file} { lindex [exec grep -v {^\*DATE} $file | sha256sum] 0 }
-set revision [exec git -C $root log -1 --format=%h -- constraints]
-if {[exec git -C $root status --porcelain -- constraints] ne ""} { append revision ", with changes" }
+# The commit of the two files that this SDC is written from
+set sources [list constraints/rfd_$mode.sdc constraints/rfd_common.sdc]
+set revision [exec git -C $root log -1 --format=%h -- {*}$sources]
+if {[exec git -C $root status --porcelain -- {*}$sources] ne ""} { append revision ", with changes" }
 set mode_title [dict get {func "Functional mode" shift "Scan shift mode"} $mode]
 
 set lines {}

@@ -2,10 +2,10 @@
 # views.tcl  Abstract, timing model and parasitics of one corner
 # ============================================================================
 #
-# RFD_DB=.../6_final.odb RFD_VIEWS=build/views RFD_CORNER=slow|fast
-# [RFD_ABSTRACT=1], run by the layout tool after scripts/views_spef.tcl. One
-# session writes one corner, because a session with several corners mixes
-# their clock-to-output times.
+# RFD_DB=.../6_final.odb RFD_VIEWS=build/views RFD_CORNER=slow|fast, run by
+# the layout tool after scripts/views_spef.tcl. One session writes one
+# corner, because a session with several corners mixes their
+# clock-to-output times. The abstract is written by scripts/abstract_lef.py.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner   $::env(RFD_CORNER)
@@ -46,8 +46,5 @@ read_spef $views/${design}_$suffix.spef
 # ----------------------------------------------------------------------------
 
 write_timing_model -library_name ${design}_$suffix $views/${design}_$suffix.lib
-if {[info exists ::env(RFD_ABSTRACT)] && $::env(RFD_ABSTRACT)} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
-}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
