@@ -358,8 +358,10 @@ The views are built in the following order.
    corner, the SRAM models, the functional constraints without port
    drivers and that SPEF, and writes the timing model of the corner
    (``scripts/views.tcl``). One session writes one corner, because a
-   session with several corners mixes their clock-to-output times. The SS
-   session also writes the abstract.
+   session with several corners mixes their clock-to-output times.
+#. OpenROAD writes the abstract from the final DEF by the rule of section
+   5.5 (``scripts/abstract_lef.py``). Up to release 1.0 the SS session of
+   the layout tool wrote it, with every layer obstructed over the whole die.
 #. The GDS and the netlist are copied from the final layout. The GDS holds
    the kit's standard-cell layouts. The kit has no layout of the
    fakeregfile macros, so their 14 instances refer to empty cells, and the
@@ -418,14 +420,42 @@ whose delay calculation differs from OpenSTA's on some cells. A pessimistic
 figure costs the top margin and hides nothing, so the check allows up to
 the setup uncertainty.
 
-The second step (``scripts/check_abstract.tcl``) reads the abstract with the
-kit's technology LEF, without warnings, and holds it against the final DEF
-and the pin-order file. It found a CLASS BLOCK macro of 243.000 x
-121.500 um, equal to the die, 1,170 pins with the DEF's shapes and the
-1,168 signal pins in the file's order (R11). It requires the OBS on M1 to
-M7, the block's signal layers, to leave no open region, and lists without
-judging it the OBS that the abstract also has on M8, M9 and the
-threshold-voltage layers.
+The second step holds the abstract against the final layout in two
+scripts. ``scripts/check_abstract.tcl`` reads the abstract with the kit's
+technology LEF, without warnings, and holds it against the final DEF and
+the pin-order file: a CLASS BLOCK macro of 243.000 x 121.500 um, equal to
+the die, 1,170 pins, each DEF pin shape inside a pin shape of the
+abstract, and the 1,168 signal pins on their edges in the file's order.
+``scripts/check_abstract_access.py`` then holds the pins' access and the
+obstructions' cover to the rule of section 5.5, with the following items.
+
+=============== =============================================================
+Item            Requirement
+=============== =============================================================
+pin_shapes      Each pin of the layout is in the abstract, its shape inside
+                the abstract's, and each shape of the abstract's pin is the
+                pin's own metal in the layout.
+clearance       No obstruction overlaps a pin shape of its layer or comes
+                closer than the spacing of section 5.5.
+edge_access     Each signal pin has a free path to a die edge on its layer,
+                as wide as the pin, with that spacing kept free on each side.
+supply_access   No obstruction of a layer above a supply pin covers it.
+full_layers     Each routing layer without a pin is obstructed over the die.
+metal_covered   Each shape of the layout on M1 to M9, of every net and of
+                every cell and macro, lies under an obstruction or a pin of
+                its layer.
+rule_width      Where the obstructions carry a rule width, each shape of the
+                layer wider than that lies at least its wide-metal spacing
+                from the die edge and from every pin.
+=============== =============================================================
+
+``make abstract-check-negative`` shows that the access check fails where it
+must. On the abstract of release 1.0 it fails clearance and edge_access
+alone, and on a copy of the current abstract with seeded faults (the
+obstructions of M5 and M6 taken out and the Pad layer obstructed,
+``scripts/abstract_faults.py``) it fails full_layers, metal_covered and
+supply_access alone. The results of both checks on the abstract of
+release 1.0.1 and of release 1.0 are in section 5.6.
 
 The third step times the hand-off netlist, SPEF and SDC in a fresh OpenSTA
 session with the kit's Liberty alone, and compares the worst slack with
@@ -486,12 +516,17 @@ netlist with its SPEF for flat timing. The following notes apply.
 ----------------------
 
 The abstract is a CLASS BLOCK macro of 243.000 x 121.500 um with its origin
-at the south-west corner (R11). Its OBS covers the whole die on all layers
-from M1 to M9 and on the threshold-voltage layers, and the pins lie inside
-it. The top therefore cannot route over the block, and connects to it only
-at the signal pins on its edges and at the supply sites (section 4.1).
-North pins are M5 shapes of 0.024 x 0.240 um and west pins M4 shapes of
-0.240 x 0.024 um, each on a routing track of its layer.
+at the south-west corner (R11). Its obstructions follow the rule of section
+5.5. The top cannot route over the block, and connects to it only at the
+signal pins on its edges, along their own layer, and at the supply pins,
+from above. North pins are M5 shapes of 0.024 x 0.240 um and west pins M4
+shapes of 0.240 x 0.024 um in the DEF, each on a routing track of its
+layer. In the abstract, a signal pin also holds the metal of its own net on
+its layer that joins it. Counted from the block's edge, 536 of the 1,111
+north pins end within 0.3 um, 301 within 1 um and 274 deeper, at most
+13.735 um; 44 of the 57 west pins end within 0.3 um, 4 within 1 um and 9
+deeper, at most 5.897 um (abstract of release 1.0.1). A top's wire may join
+a pin anywhere on its shapes.
 
 ``flow/pin_order.cfg`` lists the 1,168 signal pins by edge and group, the
 north pins from west to east and the west pins from north to south. The
@@ -523,3 +558,131 @@ request group runs ``req_valid``, ``req_ready``, ``req_pic``, ``req_gen``,
 south the west edge holds ``ring_clk``, ``ring_rst_n``, ``ring_in_vld``,
 ``ring_in``, ``ring_out_vld`` and ``ring_out``, then ``core_rst_n``,
 ``core_clk``, ``scan_en``, ``scan_in`` and ``scan_out``.
+
+5.5 Abstract rule
+-----------------
+
+``scripts/abstract_lef.py`` writes the abstract from the final DEF by the
+following rule, and stops where the layout does not allow it.
+
+#. A routing layer that holds no pin, M1 to M3 and M6 to M8, is
+   obstructed over the whole die, as are the threshold-voltage layers.
+#. A signal pin is its DEF shape together with the metal of its own net on
+   its layer that touches that shape, directly or through other such metal.
+   It must touch a die edge, from which a top's router reaches it on its
+   own layer.
+#. A supply pin is its DEF shape, an M9 strap. Its channel runs along M9,
+   north to south, over the strap's width from one die edge to the other.
+   A top reaches it from above, or along that channel.
+#. The keep-out of a pin is its shapes, and a supply pin's channel, grown
+   by the spacing that the layer's spacing table gives for the pin's width
+   at the longest parallel run: 0.024 um for the signal pins on M4 and M5,
+   1.000 um for the 2.0 um straps on M9. A layer that holds pins, M4, M5
+   and M9, is obstructed over the die less the keep-outs. No shape of
+   another net may lie in a keep-out.
+#. The obstructions of M4 and M5 carry the layer's minimum width, 0.024 um,
+   as their rule width (DESIGNRULEWIDTH), so that a router keeps the
+   minimum spacing from them and not the wide-metal spacing of 0.072 um
+   that a shape as large as the die would call for. This is true of the
+   block: each shape of M4 and M5 wider than the minimum lies at least its
+   wide-metal spacing from the die edge and from every pin. Without the
+   rule width, the router of the trial of section 5.6 reported 2,336
+   spacing violations between the pins and the obstructions beside them.
+#. Nothing above M9 is obstructed.
+
+Every shape of the block's metal thus lies under an obstruction or a pin of
+its layer, and what the keep-outs leave open is free of the block's metal.
+On M9 the keep-outs of the 80 straps join, and only strips of 1.08 um at
+the west edge and 0.92 um at the east edge of the die stay obstructed.
+
+5.6 Top-level trial
+-------------------
+
+``make top-trial`` builds a small top from the committed views alone (the
+abstract, the SS timing model and the pin-order file) and the kit, and
+checks it. It is a check of the views, not a sign-off item, and CI runs it.
+
+- Floorplan (``scripts/top_trial.tcl``, run by the layout tool): a die of
+  291.0 x 169.5 um, 24 um larger than the block on each side, so that the
+  block's tracks fall on the top's. The block is a fixed macro at
+  (24, 24) um. Each of the 1,168 signal pins gets a top port on the die edge
+  that faces the pin's edge in the pin-order file, on the pin's layer and
+  track, with the pin's width and depth.
+- Power: the grid generator builds M8 and M9 straps of each rail, 2.0 um
+  wide at a pitch of 6.0 um, and Pad straps, 2.0 um wide, across the whole
+  die. It cuts the M8 and M9 straps around the block. A macro grid with a
+  connection alone joins the Pad straps to the block's M9 pins by V9 vias,
+  and the top grid joins them to the top's M9 straps beyond the block. The
+  grid generator cut a top M9 strap laid on the block's M9 pins 2 um short
+  of the pin, even where both were of one net, so the top cannot join the
+  block on M9 alone.
+- Routing: global and detailed routing on M2 to M7 by the flow's router.
+- Checks: the grid analysis's connectivity check for each rail, and
+  ``scripts/check_top_trial.py``, which reads the routed DEF: a port for
+  each signal pin, an empty violation report from the router, each block pin
+  and its port in one connected piece of the net's routing, no routing
+  shape overlapping an obstruction of the block (the router does not flag a
+  wire that reaches a pin inside an obstruction), each rail's wiring and all
+  80 block supply pin shapes in one piece, and no supply wire overlapping an
+  obstruction or a pin of the other rail.
+- Timing (``scripts/top_trial_timing.tcl``): OpenROAD extracts the top's
+  wires with the kit's rules and times the top with the SS model under
+  ``constraints/top/top_trial.sdc``. That SDC sets the port budgets of
+  section 1.1 at the top's ports, counted from the latency of the block's
+  mean clock arrival at SS, with the uncertainties of the block and the
+  derate on the top's wires.
+
+The following table gives the results of run R13 on the abstract of release
+1.0.1 and on that of release 1.0.
+
+=================== ================================ ===============================
+Item                Release 1.0.1 abstract           Release 1.0 abstract
+=================== ================================ ===============================
+Abstract check      7 of 7 items pass                clearance fails at all 1,248
+(access)                                             pin shapes, edge_access at all
+                                                     1,168 signal pins
+Router violations   0                                0
+Pins joined         1,168 of 1,168                   1,168 of 1,168
+Wires in an         none                             1,168, one at each pin: the
+obstruction                                          router's wire enters the
+                                                     obstruction to reach the pin
+Rails               VDD and VSS each one piece with  VDD and VSS each one piece
+                    its 40 block pin shapes
+Supply wires in an  none                             800 M9 landings of V9 vias lie
+obstruction                                          in the M9 obstruction
+Timing              all 24 figures positive          not run
+=================== ================================ ===============================
+
+On the abstract of release 1.0 the router reported no violation and joined
+every pin, but only because it reaches a pin through an obstruction that
+covers it, and the grid's vias land on M9 inside the obstruction. A router
+that honours the obstructions finds no access to any pin there.
+
+The following table gives the worst block-boundary slack of each interface
+at SS (R13). At the inputs it is the slack of the paths from the top's
+ports to the block's pins, against the model's setup and hold; at the
+outputs, of the paths from the block's pins to the top's ports. 28 pins
+have no path in the model: 25 AXI address outputs that the block ties
+(``axi_araddr[4:0]``, ``axi_arburst``, ``axi_arcache``, ``axi_arlen``,
+``axi_arprot`` and ``axi_arsize``), the unused inputs ``axi_rlast`` and
+``axi_rresp[0]``, and ``scan_en``, which the functional mode holds at 0.
+
+============ ====== ============ ============ ============================
+Interface    Side   Setup (ps)   Hold (ps)    Worst pins
+============ ====== ============ ============ ============================
+Request      in     +38.5        +39.1        ``req_x[1]``, ``req_tag[6]``
+Request      out    +104.1       +246.4       ``req_ready``
+Window       in     +21.1        +56.8        ``win_ready``
+Window       out    +149.4       +121.1       ``win_valid``, ``win_data[638]``
+AXI          in     +52.5        +42.7        ``axi_arready``, ``axi_rid[3]``
+AXI          out    +99.7        +142.4       ``axi_rready``, ``axi_araddr[16]``
+Watermarks   in     +69.9        +43.6        ``wm_row[40]``, ``wm_row[9]``
+Core reset   in     +95.9        +60.9        ``core_rst_n``
+Ring         in     +4,948.9     +136.7       ``ring_rst_n``
+Ring         out    +5,579.3     +239.1       ``ring_out_vld``, ``ring_out[6]``
+Scan         in     +123.9       +52.6        ``scan_in[12]``, ``scan_in[7]``
+Scan         out    +208.8       +133.0       ``scan_out[2]``, ``scan_out[12]``
+============ ====== ============ ============ ============================
+
+The ports sit 24 um from the pins, so these slacks hold the budgets with a
+short top wire. A neighbour's own wire to the block is part of its share.

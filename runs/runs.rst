@@ -15,7 +15,9 @@ area of the placed cells and macros, which the core holds at 62 % at the
 floorplan. Runs R04 to R06 were made on top of commit 54da950, and R07 to
 R10 on top of commit cc2a0a2, with the changes that their records describe.
 R11 was made from a clean checkout of commit b4ade9c, and the release run
-R12 from one of the release commit 7488fa1.
+R12 from one of the release commit 7488fa1. R13 rebuilt that layout, byte
+for byte in its views but the abstract, and checked the new abstract and a
+top-level trial around it; it has no layout figures of its own.
 
 ===== ================ ========= ========== ========= ========== ===== ========= =========
 Run   Stage reached    WNS (ps)  TNS (ps)   Hold (ps) Overflow   DRC   Area      Commit
@@ -33,6 +35,7 @@ R09   Finish           +15.0     0          +8.3      0          0     --       
 R10   Sign-off         +19.0 (2) 0          +8.4 (2)  0          0     19,282    cc2a0a2
 R11   Sign-off         +19.0 (2) 0          +8.4 (2)  0          0     19,282    b4ade9c
 R12   Release          +19.0 (2) 0          +8.4 (2)  0          0     19,282    7488fa1
+R13   Views, top trial --        --         --        --         --    --        0350f8b
 ===== ================ ========= ========== ========= ========== ===== ========= =========
 
 (1) Synthesis' own estimate at LANES = 4.

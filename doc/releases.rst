@@ -1,0 +1,32 @@
+..
+   ============================================================================
+   releases.rst  Releases of the recifo_rfd block
+   ============================================================================
+
+===================
+Recifo-RFD Releases
+===================
+
+A release is a commit of this repository whose views are handed to the
+chip. Each was signed off by a release run: a fresh clone of the release
+commit, an empty build folder and ``make signoff SIGNOFF_ARGS=--release``.
+The run's record in ``runs/`` gives its figures. The repository carries no
+tags, so this list is the record of which commit each release is.
+
+========= ======= ======= ==============================================
+Release   Commit  Run     What changed
+========= ======= ======= ==============================================
+1.0       7488fa1 R12     First release: the layout of R10 and R11, the
+                          views in ``handoff/`` (abstract LEF, Liberty at
+                          SS and FF, an SDC for each mode and corner) and
+                          the pin-order file.
+1.0.1     --      R14     A new abstract LEF, which a top can route to and
+                          power (Recifo-RFD Integration Notes, sections 5.5
+                          and 5.6). The layout, the Liberty models and the
+                          SDCs are those of release 1.0, byte for byte.
+========= ======= ======= ==============================================
+
+Release 1.0's abstract, as the layout tool wrote it, obstructs the whole die
+on every layer from M1 to M9, with every pin inside the obstruction. It is
+kept as ``tests/abstract/recifo_rfd_v1.0.lef``, on which the abstract access
+check must fail and on which the top-level trial was run once (R13).
