@@ -149,21 +149,24 @@ views-check:
 # own layout.
 ABSTRACT_LEF       ?= $(VIEWS_DIR)/recifo_rfd.lef
 ABSTRACT_PIN_ORDER ?= flow/pin_order.cfg
+# CI stops at the ECO, whose routed DEF differs from the final one only in
+# its header lines.
+ABSTRACT_DEF       ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/5_route.def))
 ABSTRACT_LOGS       = $(SIGNOFF_OUT)/abstract
 .PHONY: abstract-check abstract-check-negative
 abstract-check:
 	mkdir -p $(ABSTRACT_LOGS)
-	RFD_LEF=$(ABSTRACT_LEF) RFD_DEF=$(FINAL_DEF) RFD_PIN_ORDER=$(ABSTRACT_PIN_ORDER) \
+	RFD_LEF=$(ABSTRACT_LEF) RFD_DEF=$(ABSTRACT_DEF) RFD_PIN_ORDER=$(ABSTRACT_PIN_ORDER) \
 	  openroad -threads 4 -exit -no_splash scripts/check_abstract.tcl > $(ABSTRACT_LOGS)/check_abstract.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL) |^check_abstract" $(ABSTRACT_LOGS)/check_abstract.log; exit $$status
-	RFD_LEF=$(ABSTRACT_LEF) RFD_DEF=$(FINAL_DEF) \
+	RFD_LEF=$(ABSTRACT_LEF) RFD_DEF=$(ABSTRACT_DEF) \
 	  openroad -python -exit scripts/check_abstract_access.py > $(ABSTRACT_LOGS)/check_abstract_access.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL) |^     |^check_abstract_access|^error" $(ABSTRACT_LOGS)/check_abstract_access.log; exit $$status
 
 # The access check must fail the release 1.0 abstract and a copy of the
 # committed one with seeded faults.
 abstract-check-negative:
-	scripts/abstract_check_negative.sh $(FINAL_DEF) handoff/recifo_rfd.lef $(ABSTRACT_LOGS)/negative
+	scripts/abstract_check_negative.sh "$(ABSTRACT_DEF)" handoff/recifo_rfd.lef $(ABSTRACT_LOGS)/negative
 
 # ----------------------------------------------------------------------------
 # Top-level trial
