@@ -13,9 +13,11 @@ edge, where it abuts the MC unit and faces the fabric stop. Its clocks,
 resets, configuration ring and scan ports are on the west edge. Ports and
 protocols are specified in the Recifo-RFD Interface Specification, and the
 structure, floorplan and budgets in the Recifo-RFD Design Specification.
-These notes describe release 1.0, whose views were built from the layout of
-R11 and again, equal to them, by the release run R12. They give what the
-block expects of the chip around it.
+These notes describe release 1.0.1, whose views were built from the layout
+of R11 and again, equal to them, by the release run R14. Its abstract is
+new; its timing models and SDCs are those of release 1.0, byte for byte
+(Recifo-RFD Releases). The notes give what the block expects of the chip
+around it.
 
 1. Neighbours
 =============
@@ -325,8 +327,8 @@ so it must stay within 0.60 % (4.21 mV) on VDD and 0.71 % (4.97 mV) on VSS.
 ---------
 
 ``make views`` writes the views from the final layout into ``build/views``.
-The following table lists them for release 1.0, built from the layout of
-R11. SS is the kit's corner at 0.63 V and 100 C, and FF the one at 0.77 V
+The following table lists them for release 1.0.1, built from the layout
+of R11. SS is the kit's corner at 0.63 V and 100 C, and FF the one at 0.77 V
 and 0 C.
 
 =============== ============================ ====== ============

@@ -20,7 +20,7 @@ Release   Commit  Run     What changed
                           views in ``handoff/`` (abstract LEF, Liberty at
                           SS and FF, an SDC for each mode and corner) and
                           the pin-order file.
-1.0.1     --      R14     A new abstract LEF, which a top can route to and
+1.0.1     f78b42a R14     A new abstract LEF, which a top can route to and
                           power (Recifo-RFD Integration Notes, sections 5.5
                           and 5.6). The layout, the Liberty models and the
                           SDCs are those of release 1.0, byte for byte.

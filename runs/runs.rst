@@ -17,7 +17,9 @@ R10 on top of commit cc2a0a2, with the changes that their records describe.
 R11 was made from a clean checkout of commit b4ade9c, and the release run
 R12 from one of the release commit 7488fa1. R13 rebuilt that layout, byte
 for byte in its views but the abstract, and checked the new abstract and a
-top-level trial around it; it has no layout figures of its own.
+top-level trial around it; it has no layout figures of its own. The
+release run R14 was made from a clean checkout of the release commit
+f78b42a.
 
 ===== ================ ========= ========== ========= ========== ===== ========= =========
 Run   Stage reached    WNS (ps)  TNS (ps)   Hold (ps) Overflow   DRC   Area      Commit
@@ -36,6 +38,7 @@ R10   Sign-off         +19.0 (2) 0          +8.4 (2)  0          0     19,282   
 R11   Sign-off         +19.0 (2) 0          +8.4 (2)  0          0     19,282    b4ade9c
 R12   Release          +19.0 (2) 0          +8.4 (2)  0          0     19,282    7488fa1
 R13   Views, top trial --        --         --        --         --    --        0350f8b
+R14   Release          +19.0 (2) 0          +8.4 (2)  0          0     19,282    f78b42a
 ===== ================ ========= ========== ========= ========== ===== ========= =========
 
 (1) Synthesis' own estimate at LANES = 4.
