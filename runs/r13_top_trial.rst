@@ -7,9 +7,10 @@
 R13 Abstract rule, abstract checks and the top-level trial
 ===============================================================
 
-The layout was rebuilt from a clean build folder on the release 1.0
-sources (the layout is made at a fixed thread count and repeats exactly),
-and ``make views`` wrote the views with the new abstract generator,
+The layout was built from an empty build folder on the flow inputs of
+release 1.0, and built again from synthesis after a content stamp changed
+(last item below); the layout is made at a fixed thread count and repeats
+exactly. ``make views`` then wrote the views with the new abstract generator,
 ``scripts/abstract_lef.py``. The timing models and the four SDCs came out
 byte-equal to those of release 1.0 in ``handoff/``, and the pin-order file
 equal to ``flow/pin_order.cfg``. The new abstract was copied to
