@@ -192,7 +192,7 @@ and its state.
      - Medium
      - Every core reset must be followed by a commit. Only a handshake still
        waiting for the acknowledge is served after the reset (Interface
-       Specification, section 6.1, and the integration notes).
+       Specification, section 6.1, and Integration Notes, section 2).
      - Run ``core_reset``, with a reset a few cycles after a commit reaches
        the node.
      - Fixed in the specification. Run passes

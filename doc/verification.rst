@@ -27,10 +27,11 @@ the following parts.
 - A tile encoder that writes the format of the Interface Specification,
   section 4, from 16x4 sample blocks, for stimulus. It can also write tiles
   with format errors.
-- A decoder that follows sections 4.2 to 4.6 bit for bit, bad tiles
-  included.
-- The release rule of section 3.2 and the request expansion of section 2.1.
-- The tile address of section 2.3.
+- A decoder that follows the Interface Specification, sections 4.2 to 4.6,
+  bit for bit, bad tiles included.
+- The release rule and the request expansion of the Interface
+  Specification, sections 3.2 and 2.1.
+- The tile address of the Interface Specification, section 2.3.
 
 2. Protocol models
 ==================
@@ -95,7 +96,8 @@ The testbench contains the following parts around the block.
   request stable until it is accepted and compares each window with the
   model.
 - A watermark driver for the four cores that follows the rotation rule of
-  section 3.3, changes generations and sends 8191 at the end of a band.
+  the Interface Specification, section 3.3, changes generations and sends
+  8191 at the end of a band.
 - A ring driver that writes and reads registers, sends commits and polls
   STATUS.
 
@@ -138,7 +140,8 @@ runs, which all pass and take about 6 s together in Verilator
    * - ``gate``
      - Watermarks from 0 to the delay, the last rows of a band, slot reuse
        with a stale value standing, each of the 64 slots held below its
-       request's need, and the release bounds of section 3.3.
+       request's need, and the release bounds of the Interface
+       Specification, section 3.3.
      - DR-2, DR-3, DR-4
    * - ``core_reset``
      - ``core_rst_n`` alone in mid-traffic with reads outstanding, resets of

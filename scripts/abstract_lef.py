@@ -5,7 +5,7 @@
 # RFD_DEF=.../6_final.def RFD_LEF=build/views/recifo_rfd.lef
 # openroad -python -exit scripts/abstract_lef.py
 #
-# The rule (Recifo-RFD Integration Notes, section 5.3):
+# The rule (Recifo-RFD Integration Notes, section 5.5):
 #
 # - A routing layer that holds no pin is obstructed over the whole die.
 # - A signal pin is its DEF shape together with the metal of its own net on
