@@ -49,7 +49,7 @@ help:
 	@echo "make views        hand-off views in build/views"
 	@echo "make top-trial    top-level trial around the committed abstract"
 	@echo "make images       layout pictures in doc/images"
-	@echo "make checks       floorplan, scan, Vt and register-file reports"
+	@echo "make checks       floorplan, spare-cell, scan, Vt and register-file reports"
 	@echo "make xsim         four-state reset simulation of the RTL"
 	@echo "make scan-sim     scan shift through every chain of the layout netlist"
 	@echo "make equivalence  equivalence of the synthesis and layout netlists with the RTL"
@@ -90,9 +90,26 @@ early-check:
 checks: place
 	$(MAKE) --no-print-directory floorplan-check
 
+# The spare groups are checked on the placed layout, and on the final one
+# against it. CI stops at the ECO, whose routed DEF then stands for the final.
+SPARE_FINAL_DEF ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/5_route.def))
+SPARE_LOGS       = $(SIGNOFF_OUT)/spares
+
 floorplan-check:
+	mkdir -p $(SPARE_LOGS)
 	RFD_FLOORPLAN_DEF=$(FLOORPLAN_DEF) RFD_PLACED_DEF=$(PLACED_DEF) \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl
+	RFD_DEF=$(PLACED_DEF) openroad -python -exit scripts/check_spares.py > $(SPARE_LOGS)/placed.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL) |^     |^check_spares|^error" $(SPARE_LOGS)/placed.log; exit $$status
+	@test -n "$(SPARE_FINAL_DEF)" || (echo "check_spares: no routed or final layout"; exit 1)
+	RFD_DEF=$(SPARE_FINAL_DEF) RFD_SPARE_REFERENCE=$(PLACED_DEF) \
+	  openroad -python -exit scripts/check_spares.py > $(SPARE_LOGS)/final.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL) |^     |^check_spares|^error" $(SPARE_LOGS)/final.log; exit $$status
+
+# The spare check must fail on layouts with faulty groups.
+.PHONY: floorplan-check-negative
+floorplan-check-negative:
+	scripts/spare_check_negative.sh $(PLACED_DEF) $(SPARE_LOGS)/negative
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -233,7 +250,7 @@ SPEF_fast   = FF
 
 signoff: views
 	mkdir -p $(SIGNOFF_OUT) && rm -f $(OWN_FAILED) && touch $(OWN_FAILED)
-	for check in views-check abstract-check-negative top-trial scan-sim xsim equivalence checks slvt-share; do \
+	for check in views-check abstract-check-negative top-trial scan-sim xsim equivalence checks floorplan-check-negative slvt-share; do \
 	  $(MAKE) --no-print-directory $$check || echo "$$check" >> $(OWN_FAILED); done
 	$(SIGNOFF) run $(SIGNOFF_CFG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/rfd || echo "signoff" >> $(OWN_FAILED)
 	for corner in slow fast; do \

@@ -62,6 +62,9 @@ export RFD_PIN_ORDER       = $(RFD_ROOT)/flow/pin_order.cfg
 export MACRO_PLACEMENT_TCL = $(RFD_ROOT)/flow/macros.tcl
 export POST_MACRO_PLACE_TCL = $(RFD_ROOT)/flow/regions.tcl
 
+# Spare-cell groups are fixed among the tap cells, ahead of placement.
+export POST_TAPCELL_TCL    = $(RFD_ROOT)/flow/spares.tcl
+
 # Synthesis buffers go at the floorplan; its timing repair would otherwise
 # swap threshold voltages on wire-load estimates.
 export REMOVE_ABC_BUFFERS  = 1

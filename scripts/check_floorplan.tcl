@@ -287,11 +287,14 @@ proc loads_of {net} {
   return $found
 }
 
+# The spare flops are kept off the chains, and scripts/check_spares.py
+# checks them.
 set flops 0
 set plain {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[string match SDFH* [$master getName]]} { incr flops; continue }
+  if {[string match spare_* [$inst getName]]} continue
   if {![$master isBlock] && [$master isSequential] && ![string match ICG* [$master getName]]} { lappend plain [$inst getName] }
 }
 result scan_flops [expr {![llength $plain] && $flops > 0}] "$flops scan flops, [llength $plain] other registers[expr {[llength $plain] ? ": [lrange $plain 0 3]" : ""}]"

@@ -38,8 +38,9 @@ UNITS = [
     ("disp",   "dispatch (u_disp)",                       0x8c564b, [r"u_disp"]),
     ("cfg",    "configuration node (u_cfg*)",             0xe35fbf, [r"u_cfg\w*"]),
 ]
+SPARES = ("spares", "spare-cell groups (spare_*)", 0x000000)
 OTHER = ("other", "clock tree, repair, glue, reset", 0x8e8e8e)
-SPARE = ("spare", "tap, fill, decap", 0xdadada)
+FILLER = ("filler", "tap, fill, decap", 0xdadada)
 
 # The aligner is wiring and a read select. Synthesis dissolves its boundary,
 # and the select lands among the u_obuf cells, so an empty aligner is
@@ -57,6 +58,8 @@ patterns = [(name, re.compile(r"(?:%s)[./]" % "|".join(alternatives)))
 
 def unit_of(instance):
     plain = instance.replace("\\", "")
+    if plain.startswith("spare_"):
+        return SPARES[0]
     for name, pattern in patterns:
         if pattern.match(plain):
             return name
@@ -154,8 +157,9 @@ if not components:
 # ----------------------------------------------------------------------------
 
 boxes = {name: [] for name, *_ in UNITS}
+boxes[SPARES[0]] = []
 boxes[OTHER[0]] = []
-boxes[SPARE[0]] = []
+boxes[FILLER[0]] = []
 macros = []
 for instance, master, x, y, orient in components:
     if master not in masters:
@@ -167,14 +171,14 @@ for instance, master, x, y, orient in components:
     if master_class == "BLOCK":
         macros.append((instance.replace("\\", ""), box))
     elif master_class in ("CORE SPACER", "CORE WELLTAP"):
-        boxes[SPARE[0]].append(box)
+        boxes[FILLER[0]].append(box)
     else:
         boxes[unit_of(instance)].append(box)
 
 print(f"floorplan_image: {len(components)} components in {def_path}")
 for name, legend, _, _ in UNITS:
     print(f"  {legend:42s} {len(boxes[name]):7d}")
-for name, legend, _ in (OTHER, SPARE):
+for name, legend, _ in (SPARES, OTHER, FILLER):
     print(f"  {legend:42s} {len(boxes[name]):7d}")
 print(f"  {'SRAM macros':42s} {len(macros):7d}")
 
@@ -208,7 +212,7 @@ layout = db.Layout()
 layout.dbu = 1.0 / units_per_micron
 top = layout.create_cell("recifo_rfd")
 layer_index = {}
-for number, name in enumerate([SPARE[0], OTHER[0]] + [name for name, *_ in UNITS] +
+for number, name in enumerate([FILLER[0], OTHER[0]] + [name for name, *_ in UNITS] + [SPARES[0]] +
                               ["macro", "die", "swatch", "text"]):
     layer_index[name] = layout.layer(number + 1, 0)
 text_shapes = top.shapes(layer_index["text"])
@@ -237,7 +241,7 @@ text_shapes.insert(text)
 
 # Legend under the die, in as many columns as fit
 entries = [(name, legend, len(boxes[name])) for name, legend, _, _ in UNITS]
-entries += [(name, legend, len(boxes[name])) for name, legend, _ in (OTHER, SPARE)]
+entries += [(name, legend, len(boxes[name])) for name, legend, _ in (SPARES, OTHER, FILLER)]
 entries.append(("macro", "SRAM macro", len(macros)))
 entries = [(name, f"{legend}  {count:,}" if count else f"{legend}  none")
            for name, legend, count in entries]
@@ -290,10 +294,11 @@ def add_layer(name, fill, frame, frame_width=1, hollow=False):
     view.insert_layer(view.end_layers(), properties)
 
 
-for name, _, colour in (SPARE, OTHER):
+for name, _, colour in (FILLER, OTHER):
     add_layer(name, colour, colour, 0)
 for name, _, colour, _ in UNITS:
     add_layer(name, colour, colour, 0)
+add_layer(SPARES[0], SPARES[2], SPARES[2], 0)
 add_layer("macro", MACRO_FILL, MACRO_FRAME, 2)
 add_layer("die", 0, MACRO_FRAME, 1, hollow=True)
 add_layer("swatch", 0, MACRO_FRAME, 1, hollow=True)
