@@ -66,3 +66,54 @@ foreach inst $members {
   $group addInst $inst
 }
 puts [format "rfd region u_sbrf: %d cells, %.0f um2, box %.1f %.1f %.1f %.1f" [llength $members] $area $left $lower $right $top]
+
+# ----------------------------------------------------------------------------
+# Lane regions (trial)
+# ----------------------------------------------------------------------------
+
+# With RFD_LANE_REGIONS = 1, each lane gets a region under the register-file
+# band, side by side from the dispatch in the east (lane 0) to the west edge
+# (lane 2), each as wide as its share of the lanes' area.
+if {[info exists ::env(RFD_LANE_REGIONS)] && $::env(RFD_LANE_REGIONS)} {
+  set lane_areas {}
+  foreach lane {0 1 2} {
+    set lane_area 0.0
+    set lane_members {}
+    foreach inst [$block getInsts] {
+      set name [string map {\\ {}} [$inst getName]]
+      if {[string first "g_lane\[$lane\]." $name] != 0} continue
+      lappend lane_members $inst
+      set master [$inst getMaster]
+      set lane_area [expr {$lane_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    if {![llength $lane_members]} {
+      utl::error FLW 531 "regions: no cell of g_lane\[$lane\] found"
+    }
+    lappend lane_areas $lane_area
+    set members_of($lane) $lane_members
+  }
+  set lanes_left   [expr {double([$core xMin]) / $dbu}]
+  set lanes_right  [expr {$right + 60.0}]
+  set lanes_bottom [expr {double([$core yMin]) / $dbu}]
+  set lanes_top    [expr {$lower - 1.0}]
+  set total [tcl::mathop::+ {*}$lane_areas]
+  set east $lanes_right
+  foreach lane {0 1 2} {
+    set width [expr {($lanes_right - $lanes_left) * [lindex $lane_areas $lane] / $total}]
+    set west [expr {$lane == 2 ? $lanes_left : $east - $width}]
+    set lane_region [odb::dbRegion_create $block lane_$lane]
+    $lane_region setRegionType INCLUSIVE
+    odb::dbBox_create $lane_region [expr {round($west / $site_width) * round($site_width * $dbu)}] \
+                                   [expr {round($lanes_bottom / $row_height) * round($row_height * $dbu)}] \
+                                   [expr {round($east / $site_width) * round($site_width * $dbu)}] \
+                                   [expr {round($lanes_top / $row_height) * round($row_height * $dbu)}]
+    set lane_group [odb::dbGroup_create $lane_region lane_$lane]
+    foreach inst $members_of($lane) {
+      $lane_group addInst $inst
+    }
+    puts [format "rfd region lane_%d: %d cells, %.0f um2, box %.1f %.1f %.1f %.1f, %.0f %% full" $lane \
+      [llength $members_of($lane)] [lindex $lane_areas $lane] $west $lanes_bottom $east $lanes_top \
+      [expr {100 * [lindex $lane_areas $lane] / (($east - $west) * ($lanes_top - $lanes_bottom))}]]
+    set east $west
+  }
+}
