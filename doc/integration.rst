@@ -688,3 +688,59 @@ Scan         out    +208.8       +133.0       ``scan_out[2]``, ``scan_out[12]``
 
 The ports sit 24 um from the pins, so these slacks hold the budgets with a
 short top wire. A neighbour's own wire to the block is part of its share.
+
+6. Spare cells
+==============
+
+6.1 Groups
+----------
+
+From release 1.1 the base layers hold 69 groups of spare cells, so that a
+late functional fault can be fixed by a change of the metal and via layers
+alone. Each group holds 15 LVT cells in two abutted rows about 3.4 um wide:
+two DFFHQNx1 flops, an XOR2x1, an AO22x1 (the kit has no multiplexer, so an
+AO22 and an inverter make a 2:1 selection), an AOI22x1, an OAI22x1, two
+NAND2x1, two NOR2x1, two INVx2, a BUFx2, a TIELOx1 and a TIEHIx1. The
+Recifo-RFD Design Specification, section 5.5, derives the group and its
+spacing.
+
+The groups lie on a checkerboard of 18 um squares, with further groups in
+the macro pin channels, in the port strip north of the macros and beside
+them, so that every standard-cell site lies within 20 um, along x and y, of
+the middle of a group. A spare is named ``spare_NN_ROLE``, where NN is the
+group and ROLE one of ``dff0``, ``dff1``, ``xor0``, ``ao0``, ``aoi0``,
+``oai0``, ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``inv0``, ``inv1``,
+``buf0``, ``tielo`` and ``tiehi``. The group's tie nets are ``spare_NN_lo``
+and ``spare_NN_hi``. Every input is on one of them (the NOR and OAI inputs
+on the high one), every other output is open, and the flops' clock pins are
+tied low, so the spares load no clock net and are on no scan chain. They
+are fixed and dont_touch, and ``make floorplan-check`` checks all of this
+on the placed and the final layout (``scripts/check_spares.py``).
+
+6.2 Metal fix
+-------------
+
+A fix starts from the final database of the release and keeps its base
+layers. The following steps wire up a spare.
+
+#. Make the new RTL and find the cells of the changed logic in the
+   database. Choose the nearest group with the cells that the fix needs.
+#. Clear dont_touch on the spares to be used and on the group's tie nets,
+   since a connection to a dont_touch net is refused.
+#. Move each input of a used spare from its tie net to the fix's net, and
+   join its output to the load. Inputs that the fix leaves unused stay on
+   the tie net.
+#. For a new register bit, join a spare flop's D and QN to the fix's nets,
+   and move its clock pin from the tie net to the leaf net of the clock
+   tree that clocks the unit's neighbouring flops, so that its clock
+   arrives with theirs. The bit is not on a scan chain, and a
+   scan test does not cover it.
+#. Reroute the touched nets only, with the cells and fill left in place:
+   incremental global routing, the wires of the touched nets taken up,
+   then detailed routing.
+#. Sign off the fix with its own configuration and a [frozen] table that
+   keeps the base layers against release 1.1's final layout, with the
+   equivalence checks against the new RTL.
+
+The spare check then reports the used spares as connected, which is the
+intended change; each unused group still meets every other item.

@@ -761,6 +761,67 @@ end margins of the core leave 79.0 um, room for about 548 more pins. On the
 west edge the 57 pins take 33.4 um of 121.5 um, and ``core_clk`` lies
 18 nm from the middle of the edge.
 
+5.5 Spare cells
+---------------
+
+The base layers hold groups of spare cells, so that a functional fault
+found after the base layers are released can be fixed by a change of the
+metal and via layers alone. The spares are sized for the usual late fix, in
+which a condition is changed or an enable is added in one unit and a few
+register bits are added. Such a fix needs a handful of two-input gates, an
+inverting complex gate, an exclusive OR for a compare, a 2:1 selection and
+one or two flops. The kit has no multiplexer cell, so the selection is an
+AO22 fed by one of the group's inverters. The following table gives one
+group and what each cell serves in a fix.
+
+======================== ===== ==============================================
+Cell                     Count Use in a fix
+======================== ===== ==============================================
+``DFFHQNx1_ASAP7_75t_L`` 2     Added register bits (inverted output)
+``XOR2x1_ASAP7_75t_L``   1     Compare or parity of two bits
+``AO22x1_ASAP7_75t_L``   1     2:1 selection, with an inverter for the select
+``AOI22x1_ASAP7_75t_L``  1     Changed condition of four inputs
+``OAI22x1_ASAP7_75t_L``  1     Changed condition of four inputs
+``NAND2x1_ASAP7_75t_L``  2     Added enable or qualifier
+``NOR2x1_ASAP7_75t_L``   2     Added enable or qualifier
+``INVx2_ASAP7_75t_L``    2     Polarity, select complement
+``BUFx2_ASAP7_75t_L``    1     Drive to a load beyond the next group
+``TIELOx1_ASAP7_75t_L``  1     Ties the group's inputs low
+``TIEHIx1_ASAP7_75t_L``  1     Ties the NOR and OAI inputs high
+Total                    15    1.808 um\ :sup:`2`, two rows of 3.4 um
+======================== ===== ==============================================
+
+The cells are LVT, as the block's flops and most of its logic are. Every
+input is tied to the TIELO or TIEHI cell of its own group and every other
+output is left open, so a spare draws only leakage. The flops' clock pins
+are tied low and load no clock net, and the flops are on no scan chain. A
+bit that a fix adds with them is therefore not tested by scan. The outputs
+of the x1 cells may load 46 fF in the kit's SS library, and the 36 um route
+between neighbouring groups takes about 6 fF, so every spare can drive a
+pin in the next group.
+
+The groups lie on a checkerboard of 18 um squares over the core, so that
+every point lies within 18 um, measured along x and y, of a group's middle.
+A group is put at the free sites nearest its point, and the 2 um left to
+the 20 um limit allow for that move. Points on the macros get no group, and
+further groups are added in the pin channels, in the port strip and beside
+the macros at the farthest site left out of reach, until every
+standard-cell site of the core lies within 20 um of the middle of a full
+group. In R15 the pattern placed 49 groups and 20 were added, 69 in all,
+and the farthest site lies 19.84 um from a group. The register-file band
+holds eight groups.
+
+The spares add 1,035 cells and 124.8 um\ :sup:`2` of cell area, 0.43 % of
+the core. With them the standard cells and macros at the floorplan take
+62.20 % of the frozen outline's core, against 61.77 % without them.
+
+The groups are placed after the tap cells and before global placement, as
+fixed instances marked dont_touch, and their tie nets are marked dont_touch
+too. The timing repair, the clock tree, the router and the ECO stage
+therefore neither move, resize, remove nor reuse a spare. Their names begin
+with ``spare_`` and the group number, as in ``spare_07_nand1``, and each
+group's tie nets are ``spare_07_lo`` and ``spare_07_hi``.
+
 6. Power
 ========
 
