@@ -46,6 +46,7 @@ done
 step equivalence-layout equivalence-layout &
 step early early-check &
 step floorplan-check floorplan-check &
+step floorplan-negative floorplan-check-negative &
 step abstract-check abstract-check ABSTRACT_LEF=handoff/recifo_rfd.lef &
 step abstract-negative abstract-check-negative &
 step top-trial top-trial &
@@ -53,8 +54,9 @@ wait
 
 # Results
 for log in $logs/flow-check-*.log $logs/floorplan-check.log; do
-  grep -E "^FAIL |^(flow_check|check_floorplan):" "$log" | sed "s/^/$(basename "$log" .log): /"
+  grep -E "^FAIL |^(flow_check|check_floorplan|check_spares):" "$log" | sed "s/^/$(basename "$log" .log): /"
 done
+grep -hE "^(FAIL|PASS) negative " $logs/floorplan-negative.log
 grep -hE "^equivalence .*: exit|SIGNOFF" $logs/equivalence-*.log $logs/early.log $logs/bench-ci.log
 grep -hE "^(FAIL|PASS negative) |^(check_abstract|check_abstract_access|check_top_trial):|^PASS slack" \
   $logs/abstract-check.log $logs/abstract-negative.log $logs/top-trial.log
