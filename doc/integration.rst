@@ -13,11 +13,11 @@ edge, where it abuts the MC unit and faces the fabric stop. Its clocks,
 resets, configuration ring and scan ports are on the west edge. Ports and
 protocols are specified in the Recifo-RFD Interface Specification, and the
 structure, floorplan and budgets in the Recifo-RFD Design Specification.
-These notes describe release 1.0.1, whose views were built from the layout
-of R11 and again, equal to them, by the release run R14. Its abstract is
-new; its timing models and SDCs are those of release 1.0, byte for byte
-(Recifo-RFD Releases). The notes give what the block expects of the chip
-around it.
+These notes describe release 1.1, whose views were built from the layout
+of R15 and again, equal to them, by the release run R16. The layout now
+holds spare cells (section 6), so the abstract, the timing models and the
+SDCs are all new. The pin-order file is unchanged. The notes give what the
+block expects of the chip around it.
 
 1. Neighbours
 =============
@@ -32,22 +32,22 @@ the neighbour's clock and that mean arrival must fit in the share. The
 minimum outside delay is 0 at all ports, so the block meets hold for inputs
 that change at the mean clock arrival or later. The following table gives
 the budgets and the maximum delays that the hand-off SDC of the SS corner
-sets for them (R11).
+sets for them (R15).
 
 =========== ============== ======== ===== ======= ========= =========
 Interface   Ports          Clock    Share Outside Input     Output
                                           (ps)    delay     delay
                                                   (ps)      (ps)
 =========== ============== ======== ===== ======= ========= =========
-MC request  ``req_*``      core_clk 40 %  271.2   608.194   -65.794
-Window      ``win_*``      core_clk 40 %  271.2   608.194   -65.794
-AXI         ``axi_*``      core_clk 50 %  339.0   675.994   2.006
-Watermarks  ``wm_*``       core_clk 55 %  372.9   709.894   --
-Core reset  ``core_rst_n`` core_clk 50 %  339.0   675.994   --
-Ring        ``ring_*``     ring_clk 40 %  4,000   4,251.177 3,748.823
-Scan, shift bits 0 to 15,  core_clk 40 %  2,000   2,336.994 1,663.006
+MC request  ``req_*``      core_clk 40 %  271.2   562.086   -19.686
+Window      ``win_*``      core_clk 40 %  271.2   562.086   -19.686
+AXI         ``axi_*``      core_clk 50 %  339.0   629.886   48.114
+Watermarks  ``wm_*``       core_clk 55 %  372.9   663.786   --
+Core reset  ``core_rst_n`` core_clk 50 %  339.0   629.886   --
+Ring        ``ring_*``     ring_clk 40 %  4,000   4,244.647 3,755.353
+Scan, shift bits 0 to 15,  core_clk 40 %  2,000   2,290.886 1,709.114
             ``scan_en``
-Scan, shift bit 16         ring_clk 40 %  2,000   2,251.177 1,748.823
+Scan, shift bit 16         ring_clk 40 %  2,000   2,244.647 1,755.353
 =========== ============== ======== ===== ======= ========= =========
 
 The scan rows come from the shift file and the others from the func file,
@@ -63,17 +63,17 @@ it, with the late latency in the maximum delays and the early one in the
 minimum delays. The minimum delays are thus the early latency at the inputs
 and its negative at the outputs. The following table gives the registers
 and their latencies, which the func and shift files of a corner share
-(R11).
+(R15).
 
-====== ======== ================================================= ======= =======
-Corner Clock    Register                                          Early   Late
-                                                                  (ps)    (ps)
-====== ======== ================================================= ======= =======
-SS     core_clk ``g_lane[2].u_lane.u_unpack.lvl_ac[195]$_DFF_P_`` 286.532 336.994
-SS     ring_clk ``u_cfg.u_ring.base[101]$_DFFE_PP_``              218.949 251.177
-FF     core_clk ``g_lane[2].u_lane.u_idct.row_data[129]$_DFF_P_`` 171.284 197.716
-FF     ring_clk ``u_cfg.u_ring.base[101]$_DFFE_PP_``              133.987 152.057
-====== ======== ================================================= ======= =======
+====== ======== ================================================== ======= =======
+Corner Clock    Register                                           Early   Late
+                                                                   (ps)    (ps)
+====== ======== ================================================== ======= =======
+SS     core_clk ``u_fetch.g_meta[11].meta[0]$_DFF_P_``             245.632 290.886
+SS     ring_clk ``u_cfg.u_ring.base[100]$_DFFE_PP_``               212.885 244.647
+FF     core_clk ``g_lane[0].u_lane.u_idct.half_data[12]$_DFF_P_``  147.746 171.316
+FF     ring_clk ``u_cfg.u_ring.base[0]$_DFFE_PP_``                 129.987 147.810
+====== ======== ================================================== ======= =======
 
 1.2 MC unit
 -----------
@@ -111,7 +111,7 @@ takes one tile for each window, so its windows leave at up to 0.75 per
 cycle. An unaligned request reads W + 1 tiles for each row of W windows,
 which lowers its window rate by the factor W/(W + 1). The testbench's
 workload run, with aligned requests and no AXI or MC stalls, measured 750
-tiles per 1,000 cycles in R11, which is 100 % of ``LANES``/4. The MC can
+tiles per 1,000 cycles in R15, which is 100 % of ``LANES``/4. The MC can
 count on this rate, less the pauses of commits and of requests that wait
 for their watermarks.
 
@@ -230,7 +230,7 @@ best sent between pictures.
 
 In the shift mode ``scan_en`` is 1 and both clocks run at 200 MHz (5.0 ns).
 All flops are scan flops, and no chain mixes clocks. The following table
-gives the 17 chains of R11 as the scan shift simulation measured them,
+gives the 17 chains of R15 as the scan shift simulation measured them,
 17,760 flops in all. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 
 ================================ ======== ======= ===== ============
@@ -268,7 +268,7 @@ The block's grid ends in a mesh of M8 and M9 straps. The M9 straps are
 2.0 um wide, run north to south from y = 1.071 to 120.429 um, and are the
 ``VDD`` and ``VSS`` pins of the abstract. Each rail has 40 of them at a
 pitch of 6.0 um, centred at x = 6.08 to 240.08 um for VDD and x = 3.08 to
-237.08 um for VSS (R11). Positions are given from the block's origin at its
+237.08 um for VSS (R15). Positions are given from the block's origin at its
 south-west corner.
 
 The chip's bumps feed the block at supply sites on M9, 40 um apart in x and
@@ -292,18 +292,18 @@ sites on M9.
 
 Power and static IR drop are taken at TT (0.70 V), in the func mode, with
 the activity of the testbench's workload run (4,477.9 ns). The following
-table gives the sign-off figures of R11.
+table gives the sign-off figures of R15.
 
 =============== =============================================
-Figure          R11
+Figure          R15
 =============== =============================================
-Total power     187.9 mW
+Total power     187.8 mW
 Standard cells  55.8 mW (sequential 25.5, combinational 20.9,
-                clock 9.3 mW)
+                clock 9.4 mW)
 SRAM macros, 14 132.1 mW
 Leakage         2.0 mW, of which 1.8 mW in the macros
-IR drop, VDD    9.79 mV, 1.40 %, at ``u_obuf.g_ram[3]``
-IR drop, VSS    9.03 mV, 1.29 %, at ``u_obuf.g_ram[5]``
+IR drop, VDD    9.78 mV, 1.40 %, at ``u_obuf.g_ram[3]``
+IR drop, VSS    9.02 mV, 1.29 %, at ``u_obuf.g_ram[5]``
 =============== =============================================
 
 The power and the drop are estimates. The kit's fakeregfile macros are
@@ -318,7 +318,7 @@ The drop was analysed with ideal supplies at the 480 feed points of each
 rail, and current density was not checked. Of a budget of 2 % per rail,
 14.0 mV at 0.70 V, the block takes 1.40 % of VDD and 1.29 % of VSS. The
 drop of the chip's grid between the bumps and the block's M9 adds to these,
-so it must stay within 0.60 % (4.21 mV) on VDD and 0.71 % (4.97 mV) on VSS.
+so it must stay within 0.60 % (4.22 mV) on VDD and 0.71 % (4.98 mV) on VSS.
 
 5. Hand-off views
 =================
@@ -327,8 +327,8 @@ so it must stay within 0.60 % (4.21 mV) on VDD and 0.71 % (4.97 mV) on VSS.
 ---------
 
 ``make views`` writes the views from the final layout into ``build/views``.
-The following table lists them for release 1.0.1, built from the layout
-of R11. SS is the kit's corner at 0.63 V and 100 C, and FF the one at 0.77 V
+The following table lists them for release 1.1, built from the layout of
+R15. SS is the kit's corner at 0.63 V and 100 C, and FF the one at 0.77 V
 and 0 C.
 
 =============== ============================ ====== ============
@@ -396,7 +396,7 @@ netlist and the SPEF are not committed and are handed over from
 -----------------------
 
 ``make views-check`` holds the views against the block and the layout in
-three steps, and passed on the views of R11. The first step
+three steps, and passed on the views of R15. The first step
 (``scripts/check_liberty.tcl``) times each model as a top reads it and the
 flat netlist with its SPEF, both with the functional constraints, and
 compares setup, hold and clock-to-output at 38 ports, 152 figures at each
@@ -404,23 +404,23 @@ corner. A model figure may be 2.0 ps more optimistic and 20.0 ps more
 pessimistic than the block's. The following table gives its results.
 
 ========================= =========================== ===========================
-Item                      SS, R11                     FF, R11
+Item                      SS, R15                     FF, R15
 ========================= =========================== ===========================
 Operating point           0.63 V, 100 C               0.77 V, 0 C
 Ports                     1,168 in model and netlist, 1,168 in model and netlist,
                           1,140 timed in both         1,140 timed in both
-Clock-to-output           within 0.93 ps              within 0.49 ps
-Most optimistic figure    0.30 ps                     0.11 ps
-Pessimistic beyond 2.0 ps 8 figures, at most 18.38 ps 7 figures, at most 9.52 ps
+Clock-to-output           within 0.76 ps              within 0.62 ps
+Most optimistic figure    0.26 ps                     0.25 ps
+Pessimistic beyond 2.0 ps 7 figures, at most 16.68 ps 6 figures, at most 8.99 ps
 ========================= =========================== ===========================
 
-The pessimistic figures are setup and hold at ``win_ready``,
-``axi_arready`` and ``ring_in``. The largest is the hold of ``ring_in[7]``
-at SS, 29.9 ps in the model against 11.5 ps in the block. The check
-attributes them to the layout tool's timer, which wrote the models and
-whose delay calculation differs from OpenSTA's on some cells. A pessimistic
-figure costs the top margin and hides nothing, so the check allows up to
-the setup uncertainty.
+The pessimistic figures are setup and hold at ``ring_in``, hold at
+``axi_arready`` and, at SS, hold at ``win_ready``. The largest is the hold
+of ``ring_in[7]`` at SS, 70.8 ps in the model against 54.1 ps in the block.
+The check attributes them to the layout tool's timer, which wrote the
+models and whose delay calculation differs from OpenSTA's on some cells. A
+pessimistic figure costs the top margin and hides nothing, so the check
+allows up to the setup uncertainty.
 
 The second step holds the abstract against the final layout in two
 scripts. ``scripts/check_abstract.tcl`` reads the abstract with the kit's
@@ -462,15 +462,15 @@ release 1.0.1 and of release 1.0 are in section 5.6.
 The third step times the hand-off netlist, SPEF and SDC in a fresh OpenSTA
 session with the kit's Liberty alone, and compares the worst slack with
 that of the flow check, within 1 ps. All names in the SDC matched, and no
-endpoint was unconstrained. The following table gives the slacks (R11).
+endpoint was unconstrained. The following table gives the slacks (R15).
 
 ===== ====== ===== ============ =========== ==========
 Mode  Corner Check Hand-off     Flow check  Difference
 ===== ====== ===== ============ =========== ==========
-func  SS     setup +19.02 ps    +19.0 ps    +0.02 ps
-shift SS     setup +1,892.85 ps +1,892.8 ps +0.05 ps
-func  FF     hold  +8.39 ps     +8.4 ps     -0.01 ps
-shift FF     hold  +8.39 ps     +8.4 ps     -0.01 ps
+func  SS     setup +20.62 ps    +20.6 ps    +0.02 ps
+shift SS     setup +1,597.81 ps +1,597.8 ps +0.01 ps
+func  FF     hold  +4.10 ps     +4.1 ps     0.00 ps
+shift FF     hold  +4.10 ps     +4.1 ps     0.00 ps
 ===== ====== ===== ============ =========== ==========
 
 5.3 Timing with the views
@@ -491,9 +491,9 @@ netlist with its SPEF for flat timing. The following notes apply.
   and hold arcs include it. A top that derates the model like one of its
   own cells (1.05 late, 0.95 early) therefore matches flat timing. A top
   that does not is optimistic by about 5 % of the clock-to-output, for
-  setup and for hold. A timing session on the SS model of R11 gave a late
-  clock-to-output at ``req_ready`` of 635.0 ps with the derate and 604.8 ps
-  without it, and an early one of 501.8 ps and 528.2 ps.
+  setup and for hold. A timing session on the SS model of R15 gave a late
+  clock-to-output at ``req_ready`` of 565.6 ps with the derate and 538.7 ps
+  without it, and an early one of 443.3 ps and 466.6 ps.
 - Each clock-to-output arc is written twice, the early times in the group
   with an ``sdf_cond`` and the late times in the other. OpenSTA, with which
   the models were checked, takes the larger for setup and the smaller for
@@ -518,23 +518,23 @@ netlist with its SPEF for flat timing. The following notes apply.
 ----------------------
 
 The abstract is a CLASS BLOCK macro of 243.000 x 121.500 um with its origin
-at the south-west corner (R11). Its obstructions follow the rule of section
+at the south-west corner (R15). Its obstructions follow the rule of section
 5.5. The top cannot route over the block, and connects to it only at the
 signal pins on its edges, along their own layer, and at the supply pins,
 from above. North pins are M5 shapes of 0.024 x 0.240 um and west pins M4
 shapes of 0.240 x 0.024 um in the DEF, each on a routing track of its
 layer. In the abstract, a signal pin also holds the metal of its own net on
-its layer that joins it. Counted from the block's edge, 536 of the 1,111
-north pins end within 0.3 um, 301 within 1 um and 274 deeper, at most
-13.735 um; 44 of the 57 west pins end within 0.3 um, 4 within 1 um and 9
-deeper, at most 5.897 um (abstract of release 1.0.1). A top's wire may join
+its layer that joins it. Counted from the block's edge, 533 of the 1,111
+north pins end within 0.3 um, 299 within 1 um and 279 deeper, at most
+50.663 um; 33 of the 57 west pins end within 0.3 um, 15 within 1 um and 9
+deeper, at most 6.371 um (abstract of release 1.1). A top's wire may join
 a pin anywhere on its shapes.
 
 ``flow/pin_order.cfg`` lists the 1,168 signal pins by edge and group, the
 north pins from west to east and the west pins from north to south. The
 bits of each bus ascend in that direction. The MC unit must match the
 request and window groups, and the fabric stop the AXI read and AXI address
-groups. The following table gives the groups as placed in R11, with the pin
+groups. The following table gives the groups as placed in R15, with the pin
 centres of the abstract.
 
 ===== =========== ==== ===== ====================== ==============
