@@ -83,6 +83,7 @@ export PLACE_DENSITY        = 0.66
 export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export BUFFER_PORTS_ARGS    = -buffer_cell BUFx3_ASAP7_75t_L
+export PRE_RESIZE_TCL       = $(RFD_ROOT)/flow/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(RFD_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(RFD_ROOT)/flow/repair_place.tcl
 
