@@ -62,6 +62,15 @@ names  = ["axi_rlast", "axi_rresp[0]"]
 reason = "every read is one beat, so axi_rlast is ignored, and only axi_rresp[1] tells the error responses (2 and 3) from the good ones (Interface Specification, section 1.4)"
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The spare groups (spare_*) need no entry. Their tie cells drive only the
+# group's own inputs, their other outputs are open and the flops' clock pins
+# are tied low, so structure, crossings, constrained, equiv and rtl passed
+# on the layout with spares without one (R15).
+
+# ----------------------------------------------------------------------------
 # Crossings between ring_clk and core_clk
 # ----------------------------------------------------------------------------
 
