@@ -13,11 +13,11 @@ edge, where it abuts the MC unit and faces the fabric stop. Its clocks,
 resets, configuration ring and scan ports are on the west edge. Ports and
 protocols are specified in the Recifo-RFD Interface Specification, and the
 structure, floorplan and budgets in the Recifo-RFD Design Specification.
-These notes describe release 1.1, whose views were built from the layout
-of R15 and again, equal to them, by the release run R16. The layout now
-holds spare cells (section 6), so the abstract, the timing models and the
-SDCs are all new. The pin-order file is unchanged. The notes give what the
-block expects of the chip around it.
+These notes describe release 1.1, whose views were built by the release
+run R16 from a clean checkout of commit 01b4d9a. The layout now holds spare
+cells (section 6), and its port buffers stand at their pins, so the
+abstract, the timing models and the SDCs are all new. The pin-order file is
+unchanged. The notes give what the block expects of the chip around it.
 
 1. Neighbours
 =============
@@ -32,22 +32,22 @@ the neighbour's clock and that mean arrival must fit in the share. The
 minimum outside delay is 0 at all ports, so the block meets hold for inputs
 that change at the mean clock arrival or later. The following table gives
 the budgets and the maximum delays that the hand-off SDC of the SS corner
-sets for them (R15).
+sets for them (R16).
 
 =========== ============== ======== ===== ======= ========= =========
 Interface   Ports          Clock    Share Outside Input     Output
                                           (ps)    delay     delay
                                                   (ps)      (ps)
 =========== ============== ======== ===== ======= ========= =========
-MC request  ``req_*``      core_clk 40 %  271.2   562.086   -19.686
-Window      ``win_*``      core_clk 40 %  271.2   562.086   -19.686
-AXI         ``axi_*``      core_clk 50 %  339.0   629.886   48.114
-Watermarks  ``wm_*``       core_clk 55 %  372.9   663.786   --
-Core reset  ``core_rst_n`` core_clk 50 %  339.0   629.886   --
-Ring        ``ring_*``     ring_clk 40 %  4,000   4,244.647 3,755.353
-Scan, shift bits 0 to 15,  core_clk 40 %  2,000   2,290.886 1,709.114
+MC request  ``req_*``      core_clk 40 %  271.2   595.426   -53.026
+Window      ``win_*``      core_clk 40 %  271.2   595.426   -53.026
+AXI         ``axi_*``      core_clk 50 %  339.0   663.226   14.774
+Watermarks  ``wm_*``       core_clk 55 %  372.9   697.126   --
+Core reset  ``core_rst_n`` core_clk 50 %  339.0   663.226   --
+Ring        ``ring_*``     ring_clk 40 %  4,000   4,204.862 3,795.138
+Scan, shift bits 0 to 15,  core_clk 40 %  2,000   2,324.226 1,675.774
             ``scan_en``
-Scan, shift bit 16         ring_clk 40 %  2,000   2,244.647 1,755.353
+Scan, shift bit 16         ring_clk 40 %  2,000   2,204.862 1,795.138
 =========== ============== ======== ===== ======= ========= =========
 
 The scan rows come from the shift file and the others from the func file,
@@ -63,17 +63,17 @@ it, with the late latency in the maximum delays and the early one in the
 minimum delays. The minimum delays are thus the early latency at the inputs
 and its negative at the outputs. The following table gives the registers
 and their latencies, which the func and shift files of a corner share
-(R15).
+(R16).
 
-====== ======== ================================================== ======= =======
-Corner Clock    Register                                           Early   Late
-                                                                   (ps)    (ps)
-====== ======== ================================================== ======= =======
-SS     core_clk ``u_fetch.g_meta[11].meta[0]$_DFF_P_``             245.632 290.886
-SS     ring_clk ``u_cfg.u_ring.base[100]$_DFFE_PP_``               212.885 244.647
-FF     core_clk ``g_lane[0].u_lane.u_idct.half_data[12]$_DFF_P_``  147.746 171.316
-FF     ring_clk ``u_cfg.u_ring.base[0]$_DFFE_PP_``                 129.987 147.810
-====== ======== ================================================== ======= =======
+====== ======== ==================================================== ======= =======
+Corner Clock    Register                                             Early   Late
+                                                                     (ps)    (ps)
+====== ======== ==================================================== ======= =======
+SS     core_clk ``g_lane[0].u_lane.u_dequant.coef_ac[100]$_DFF_P_``  277.863 324.226
+SS     ring_clk ``u_cfg.u_ring.hold_base[0]$_DFF_P_``                174.188 204.862
+FF     core_clk ``u_gate.g_entry[11].entry[12]$_DFF_P_``             159.922 184.920
+FF     ring_clk ``u_cfg.u_ring.hold_cb_offset[10]$_DFF_P_``          110.082 127.394
+====== ======== ==================================================== ======= =======
 
 1.2 MC unit
 -----------
@@ -111,7 +111,7 @@ takes one tile for each window, so its windows leave at up to 0.75 per
 cycle. An unaligned request reads W + 1 tiles for each row of W windows,
 which lowers its window rate by the factor W/(W + 1). The testbench's
 workload run, with aligned requests and no AXI or MC stalls, measured 750
-tiles per 1,000 cycles in R15, which is 100 % of ``LANES``/4. The MC can
+tiles per 1,000 cycles in R16, which is 100 % of ``LANES``/4. The MC can
 count on this rate, less the pauses of commits and of requests that wait
 for their watermarks.
 
@@ -230,7 +230,7 @@ best sent between pictures.
 
 In the shift mode ``scan_en`` is 1 and both clocks run at 200 MHz (5.0 ns).
 All flops are scan flops, and no chain mixes clocks. The following table
-gives the 17 chains of R15 as the scan shift simulation measured them,
+gives the 17 chains of R16 as the scan shift simulation measured them,
 17,760 flops in all. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 
 ================================ ======== ======= ===== ============
@@ -268,7 +268,7 @@ The block's grid ends in a mesh of M8 and M9 straps. The M9 straps are
 2.0 um wide, run north to south from y = 1.071 to 120.429 um, and are the
 ``VDD`` and ``VSS`` pins of the abstract. Each rail has 40 of them at a
 pitch of 6.0 um, centred at x = 6.08 to 240.08 um for VDD and x = 3.08 to
-237.08 um for VSS (R15). Positions are given from the block's origin at its
+237.08 um for VSS (R16). Positions are given from the block's origin at its
 south-west corner.
 
 The chip's bumps feed the block at supply sites on M9, 40 um apart in x and
@@ -292,18 +292,18 @@ sites on M9.
 
 Power and static IR drop are taken at TT (0.70 V), in the func mode, with
 the activity of the testbench's workload run (4,477.9 ns). The following
-table gives the sign-off figures of R15.
+table gives the sign-off figures of R16.
 
 =============== =============================================
-Figure          R15
+Figure          R16
 =============== =============================================
-Total power     187.8 mW
-Standard cells  55.8 mW (sequential 25.5, combinational 20.9,
-                clock 9.4 mW)
+Total power     188.2 mW
+Standard cells  56.1 mW (sequential 25.6, combinational 21.0,
+                clock 9.5 mW)
 SRAM macros, 14 132.1 mW
 Leakage         2.0 mW, of which 1.8 mW in the macros
 IR drop, VDD    9.78 mV, 1.40 %, at ``u_obuf.g_ram[3]``
-IR drop, VSS    9.02 mV, 1.29 %, at ``u_obuf.g_ram[5]``
+IR drop, VSS    9.03 mV, 1.29 %, at ``u_obuf.g_ram[5]``
 =============== =============================================
 
 The power and the drop are estimates. The kit's fakeregfile macros are
@@ -318,7 +318,7 @@ The drop was analysed with ideal supplies at the 480 feed points of each
 rail, and current density was not checked. Of a budget of 2 % per rail,
 14.0 mV at 0.70 V, the block takes 1.40 % of VDD and 1.29 % of VSS. The
 drop of the chip's grid between the bumps and the block's M9 adds to these,
-so it must stay within 0.60 % (4.22 mV) on VDD and 0.71 % (4.98 mV) on VSS.
+so it must stay within 0.60 % (4.22 mV) on VDD and 0.71 % (4.97 mV) on VSS.
 
 5. Hand-off views
 =================
@@ -327,8 +327,8 @@ so it must stay within 0.60 % (4.22 mV) on VDD and 0.71 % (4.98 mV) on VSS.
 ---------
 
 ``make views`` writes the views from the final layout into ``build/views``.
-The following table lists them for release 1.1, built from the layout of
-R15. SS is the kit's corner at 0.63 V and 100 C, and FF the one at 0.77 V
+The following table lists them for release 1.1, built by the release run
+R16. SS is the kit's corner at 0.63 V and 100 C, and FF the one at 0.77 V
 and 0 C.
 
 =============== ============================ ====== ============
@@ -396,7 +396,7 @@ netlist and the SPEF are not committed and are handed over from
 -----------------------
 
 ``make views-check`` holds the views against the block and the layout in
-three steps, and passed on the views of R15. The first step
+three steps, and passed on the views of R16. The first step
 (``scripts/check_liberty.tcl``) times each model as a top reads it and the
 flat netlist with its SPEF, both with the functional constraints, and
 compares setup, hold and clock-to-output at 38 ports, 152 figures at each
@@ -404,22 +404,22 @@ corner. A model figure may be 2.0 ps more optimistic and 20.0 ps more
 pessimistic than the block's. The following table gives its results.
 
 ========================= =========================== ===========================
-Item                      SS, R15                     FF, R15
+Item                      SS, R16                     FF, R16
 ========================= =========================== ===========================
 Operating point           0.63 V, 100 C               0.77 V, 0 C
 Ports                     1,168 in model and netlist, 1,168 in model and netlist,
                           1,140 timed in both         1,140 timed in both
-Clock-to-output           within 0.76 ps              within 0.62 ps
-Most optimistic figure    0.26 ps                     0.25 ps
-Pessimistic beyond 2.0 ps 7 figures, at most 16.68 ps 6 figures, at most 8.99 ps
+Clock-to-output           within 0.86 ps              within 0.58 ps
+Most optimistic figure    0.20 ps                     0.15 ps
+Pessimistic beyond 2.0 ps 7 figures, at most 17.53 ps 6 figures, at most 8.99 ps
 ========================= =========================== ===========================
 
 The pessimistic figures are setup and hold at ``ring_in``, hold at
 ``axi_arready`` and, at SS, hold at ``win_ready``. The largest is the hold
-of ``ring_in[7]`` at SS, 70.8 ps in the model against 54.1 ps in the block.
-The check attributes them to the layout tool's timer, which wrote the
-models and whose delay calculation differs from OpenSTA's on some cells. A
-pessimistic figure costs the top margin and hides nothing, so the check
+of ``ring_in[0]`` at SS, -103.32 ps in the model against -120.85 ps in the
+block. The check attributes them to the layout tool's timer, which wrote
+the models and whose delay calculation differs from OpenSTA's on some cells.
+A pessimistic figure costs the top margin and hides nothing, so the check
 allows up to the setup uncertainty.
 
 The second step holds the abstract against the final layout in two
@@ -457,20 +457,20 @@ alone, and on a copy of the current abstract with seeded faults (the
 obstructions of M5 and M6 taken out and the Pad layer obstructed,
 ``scripts/abstract_faults.py``) it fails full_layers, metal_covered and
 supply_access alone. The results of both checks on the abstract of
-release 1.0.1 and of release 1.0 are in section 5.6.
+release 1.1 and of release 1.0 are in section 5.6.
 
 The third step times the hand-off netlist, SPEF and SDC in a fresh OpenSTA
 session with the kit's Liberty alone, and compares the worst slack with
 that of the flow check, within 1 ps. All names in the SDC matched, and no
-endpoint was unconstrained. The following table gives the slacks (R15).
+endpoint was unconstrained. The following table gives the slacks (R16).
 
 ===== ====== ===== ============ =========== ==========
 Mode  Corner Check Hand-off     Flow check  Difference
 ===== ====== ===== ============ =========== ==========
-func  SS     setup +20.62 ps    +20.6 ps    +0.02 ps
-shift SS     setup +1,597.81 ps +1,597.8 ps +0.01 ps
-func  FF     hold  +4.10 ps     +4.1 ps     0.00 ps
-shift FF     hold  +4.10 ps     +4.1 ps     0.00 ps
+func  SS     setup +13.19 ps    +13.2 ps    -0.01 ps
+shift SS     setup +1,565.51 ps +1,565.5 ps +0.01 ps
+func  FF     hold  +9.12 ps     +9.1 ps     +0.02 ps
+shift FF     hold  +9.12 ps     +9.1 ps     +0.02 ps
 ===== ====== ===== ============ =========== ==========
 
 5.3 Timing with the views
@@ -491,9 +491,9 @@ netlist with its SPEF for flat timing. The following notes apply.
   and hold arcs include it. A top that derates the model like one of its
   own cells (1.05 late, 0.95 early) therefore matches flat timing. A top
   that does not is optimistic by about 5 % of the clock-to-output, for
-  setup and for hold. A timing session on the SS model of R15 gave a late
-  clock-to-output at ``req_ready`` of 565.6 ps with the derate and 538.7 ps
-  without it, and an early one of 443.3 ps and 466.6 ps.
+  setup and for hold. A timing session on the SS model of R16 gave a late
+  clock-to-output at ``req_ready`` of 574.7 ps with the derate and 547.3 ps
+  without it, and an early one of 466.4 ps and 491.0 ps.
 - Each clock-to-output arc is written twice, the early times in the group
   with an ``sdf_cond`` and the late times in the other. OpenSTA, with which
   the models were checked, takes the larger for setup and the smaller for
@@ -518,23 +518,23 @@ netlist with its SPEF for flat timing. The following notes apply.
 ----------------------
 
 The abstract is a CLASS BLOCK macro of 243.000 x 121.500 um with its origin
-at the south-west corner (R15). Its obstructions follow the rule of section
+at the south-west corner (R16). Its obstructions follow the rule of section
 5.5. The top cannot route over the block, and connects to it only at the
 signal pins on its edges, along their own layer, and at the supply pins,
 from above. North pins are M5 shapes of 0.024 x 0.240 um and west pins M4
 shapes of 0.240 x 0.024 um in the DEF, each on a routing track of its
 layer. In the abstract, a signal pin also holds the metal of its own net on
-its layer that joins it. Counted from the block's edge, 533 of the 1,111
-north pins end within 0.3 um, 299 within 1 um and 279 deeper, at most
-50.663 um; 33 of the 57 west pins end within 0.3 um, 15 within 1 um and 9
-deeper, at most 6.371 um (abstract of release 1.1). A top's wire may join
-a pin anywhere on its shapes.
+its layer that joins it. Counted from the block's edge, 544 of the 1,111
+north pins end within 0.3 um, 294 within 1 um and 273 deeper, at most
+15.431 um; 46 of the 57 west pins end within 0.3 um, 4 within 1 um and 7
+deeper, at most 8.993 um (abstract of release 1.1, R16). A top's wire may
+join a pin anywhere on its shapes.
 
 ``flow/pin_order.cfg`` lists the 1,168 signal pins by edge and group, the
 north pins from west to east and the west pins from north to south. The
 bits of each bus ascend in that direction. The MC unit must match the
 request and window groups, and the fabric stop the AXI read and AXI address
-groups. The following table gives the groups as placed in R15, with the pin
+groups. The following table gives the groups as placed in R16, with the pin
 centres of the abstract.
 
 ===== =========== ==== ===== ====================== ==============
@@ -634,11 +634,12 @@ checks it. It is a check of the views, not a sign-off item, and CI runs it.
   mean clock arrival at SS, with the uncertainties of the block and the
   derate on the top's wires.
 
-The following table gives the results of run R13 on the abstract of release
-1.0.1 and on that of release 1.0.
+The following table gives the results of the release run R16 on the
+abstract of release 1.1. The release 1.0 column keeps the results that run
+R13 measured on the abstract of release 1.0.
 
 =================== ================================ ===============================
-Item                Release 1.0.1 abstract           Release 1.0 abstract
+Item                Release 1.1 abstract (R16)       Release 1.0 abstract (R13)
 =================== ================================ ===============================
 Abstract check      7 of 7 items pass                clearance fails at all 1,248
 (access)                                             pin shapes, edge_access at all
@@ -661,30 +662,31 @@ covers it, and the grid's vias land on M9 inside the obstruction. A router
 that honours the obstructions finds no access to any pin there.
 
 The following table gives the worst block-boundary slack of each interface
-at SS (R13). At the inputs it is the slack of the paths from the top's
-ports to the block's pins, against the model's setup and hold; at the
-outputs, of the paths from the block's pins to the top's ports. 28 pins
-have no path in the model: 25 AXI address outputs that the block ties
-(``axi_araddr[4:0]``, ``axi_arburst``, ``axi_arcache``, ``axi_arlen``,
-``axi_arprot`` and ``axi_arsize``), the unused inputs ``axi_rlast`` and
-``axi_rresp[0]``, and ``scan_en``, which the functional mode holds at 0.
+at SS, with the abstract and SS model of release 1.1 (R16). At the inputs
+it is the slack of the paths from the top's ports to the block's pins,
+against the model's setup and hold; at the outputs, of the paths from the
+block's pins to the top's ports. 28 pins have no path in the model: 25 AXI
+address outputs that the block ties (``axi_araddr[4:0]``, ``axi_arburst``,
+``axi_arcache``, ``axi_arlen``, ``axi_arprot`` and ``axi_arsize``), the
+unused inputs ``axi_rlast`` and ``axi_rresp[0]``, and ``scan_en``, which the
+functional mode holds at 0.
 
-============ ====== ============ ============ ============================
+============ ====== ============ ============ ======================================
 Interface    Side   Setup (ps)   Hold (ps)    Worst pins
-============ ====== ============ ============ ============================
-Request      in     +38.5        +39.1        ``req_x[1]``, ``req_tag[6]``
-Request      out    +104.1       +246.4       ``req_ready``
-Window       in     +21.1        +56.8        ``win_ready``
-Window       out    +149.4       +121.1       ``win_valid``, ``win_data[638]``
-AXI          in     +52.5        +42.7        ``axi_arready``, ``axi_rid[3]``
-AXI          out    +99.7        +142.4       ``axi_rready``, ``axi_araddr[16]``
-Watermarks   in     +69.9        +43.6        ``wm_row[40]``, ``wm_row[9]``
-Core reset   in     +95.9        +60.9        ``core_rst_n``
-Ring         in     +4,948.9     +136.7       ``ring_rst_n``
-Ring         out    +5,579.3     +239.1       ``ring_out_vld``, ``ring_out[6]``
-Scan         in     +123.9       +52.6        ``scan_in[12]``, ``scan_in[7]``
-Scan         out    +208.8       +133.0       ``scan_out[2]``, ``scan_out[12]``
-============ ====== ============ ============ ============================
+============ ====== ============ ============ ======================================
+Request      in     +78.0        +59.6        ``req_x[8]``, ``req_y[2]``
+Request      out    +165.6       +205.3       ``req_ready``
+Window       in     +2.9         +76.9        ``win_ready``
+Window       out    +138.4       +96.4        ``win_valid``, ``win_data[369]``
+AXI          in     +8.5         +66.3        ``axi_rdata[172]``, ``axi_rdata[86]``
+AXI          out    +126.7       +129.5       ``axi_rready``, ``axi_araddr[18]``
+Watermarks   in     +0.7         +92.4        ``wm_row[21]``, ``wm_row[18]``
+Core reset   in     +46.6        +83.5        ``core_rst_n``
+Ring         in     +4,952.7     +127.9       ``ring_in_vld``, ``ring_rst_n``
+Ring         out    +5,597.1     +218.2       ``ring_out[2]``, ``ring_out_vld``
+Scan         in     +59.2        +92.1        ``scan_in[2]``, ``scan_in[11]``
+Scan         out    +228.8       +82.0        ``scan_out[0]``, ``scan_out[3]``
+============ ====== ============ ============ ======================================
 
 The ports sit 24 um from the pins, so these slacks hold the budgets with a
 short top wire. A neighbour's own wire to the block is part of its share.

@@ -41,35 +41,35 @@ output buffer that feeds the MC.
 ----------------
 
 The following table gives the main figures of the block. The targets come
-from the requirements. The measured figures come from the whole sign-off
-run R15, made on the layout of commit 76b0e63, except the lane count, which
+from the requirements. The measured figures come from the release run R16,
+made from a clean checkout of commit 01b4d9a, except the lane count, which
 the trial synthesis R01 set. Both runs are recorded in ``runs/``.
 
 =================== ============================ =========================== =====
 Item                Target                       Measured                    Run
 =================== ============================ =========================== =====
-``core_clk``        1.475 GHz (678 ps) at SS,    +20.6 ps setup slack (func) R15
+``core_clk``        1.475 GHz (678 ps) at SS,    +17.9 ps setup slack (func) R16
                     0.63 V, 100 C
-Hold                8 ps uncertainty, FF and SS  +8.3 ps (FF), +22.3 ps (SS) R15
-``ring_clk``        100 MHz, asynchronous to     timed by sign-off, passed   R15
+Hold                8 ps uncertainty, FF and SS  +9.1 ps (FF), +20.3 ps (SS) R16
+``ring_clk``        100 MHz, asynchronous to     timed by sign-off, passed   R16
                     ``core_clk``
-Scan shift          200 MHz on both clocks       +1,976.5 ps setup, +8.3 ps  R15
+Scan shift          200 MHz on both clocks       +1,964.2 ps setup, +9.1 ps  R16
                                                  hold
 Lanes               ``LANES`` from 2 to 4,       ``LANES`` = 3               R01
                     4 planned
-Throughput          ``LANES``/4 tiles per cycle  750 tiles per 1,000 cycles  R15
+Throughput          ``LANES``/4 tiles per cycle  750 tiles per 1,000 cycles  R16
                                                  (100 %)
-Standard cells      about 82,000                 85,174 after synthesis,     R15
-                                                 102,037 routed
-SRAM macros         4 fakeregfile_128x64 and     14, placed in one row       R15
+Standard cells      about 82,000                 85,174 after synthesis,     R16
+                                                 102,734 routed
+SRAM macros         4 fakeregfile_128x64 and     14, placed in one row       R16
                     10 fakeregfile_64x64
-Die                 2:1, long edge north         243.000 x 121.500 um        R15
+Die                 2:1, long edge north         243.000 x 121.500 um        R16
                                                  (29,524.5 um\ :sup:`2`)
-Utilization         62 % at the floorplan        61.77 %, 62.21 % with the   R15
+Utilization         62 % at the floorplan        61.77 %, 62.21 % with the   R16
                                                  spare cells
-SLVT share          at most 28 % of cells        10.0 %                      R15
-Power, TT           not limited                  187.8 mW, an estimate       R15
-Static IR drop, TT  at most 2 % per rail         1.40 % VDD, 1.29 % VSS      R15
+SLVT share          at most 28 % of cells        11.1 %                      R16
+Power, TT           not limited                  188.2 mW, an estimate       R16
+Static IR drop, TT  at most 2 % per rail         1.40 % VDD, 1.29 % VSS      R16
 =================== ============================ =========================== =====
 
 The routed cell count leaves out tap and fill cells and includes the 1,035
@@ -89,43 +89,43 @@ value nearest the planned 82,000 cells (R01). Each lane came to about
 
 The block is divided into the units in the following table. The cell counts
 are taken by instance name from the synthesis netlist and the routed layout
-of R15. The 14 macros and the 96,392 tap, fill and decap cells are not
+of R16. The 14 macros and the 96,524 tap, fill and decap cells are not
 counted.
 
 ========= ========= ============================================ ========= =======
 Module    Instance  Function                                     Synthesis Routed
 ========= ========= ============================================ ========= =======
-rfd_reset u_reset   Reset pin registers, reset stages and one           15      13
+rfd_reset u_reset   Reset pin registers, reset stages and one           15      14
                     copy per unit
-rfd_cfg   u_cfg     Ring node on ``ring_clk``, configuration         1,707   1,705
+rfd_cfg   u_cfg     Ring node on ``ring_clk``, configuration         1,707   1,706
                     registers, holding copy, commit handshake
                     and core-side shadows
-rfd_wm    u_wm      Watermark table of 4 cores by 16 slots,          2,330   2,319
+rfd_wm    u_wm      Watermark table of 4 cores by 16 slots,          2,330   2,326
                     inputs registered at the pins
 rfd_gate  u_gate    Pin registers, request queue, head-of-line       5,338   5,290
                     release, expansion into tiles, address
                     pipeline
-rfd_fetch u_fetch   Tile queue, AR issue with 64 IDs, 128 slots,     6,643   6,583
+rfd_fetch u_fetch   Tile queue, AR issue with 64 IDs, 128 slots,     6,643   6,566
                     R landing, release to dispatch in sequence
                     order
 rfd_tbuf  u_tbuf    Four fakeregfile_128x64 side by side, one          256     512
                     256-bit tile per address
 rfd_disp  u_disp    Tile-buffer read issue, lane selection,            450     450
                     output-buffer credits. The only stall point
-rfd_lane  g_lane[0] Decompression lane 0 (section 3.1)              17,594  17,088
-rfd_lane  g_lane[1] Decompression lane 1                            17,489  17,129
-rfd_lane  g_lane[2] Decompression lane 2                            17,483  16,922
-rfd_sbrf  u_sbrf    16 x 160-bit register file in flops,             5,920   5,773
+rfd_lane  g_lane[0] Decompression lane 0 (section 3.1)              17,594  17,002
+rfd_lane  g_lane[1] Decompression lane 1                            17,489  16,980
+rfd_lane  g_lane[2] Decompression lane 2                            17,483  16,906
+rfd_sbrf  u_sbrf    16 x 160-bit register file in flops,             5,920   5,855
                     ``LANES`` write ports and four read ports
 rfd_align u_align   Four reads per cycle, window at offset 0, 4,         0       0
                     8 or 12
-rfd_obuf  u_obuf    Ten fakeregfile_64x64 as a 64-window FIFO        9,069   9,546
+rfd_obuf  u_obuf    Ten fakeregfile_64x64 as a 64-window FIFO        9,069   9,376
                     and a registered output stage
 Spares              69 groups of spare cells (``spare_*``),              0   1,035
                     section 5.5
-Other               Top-level logic, clock tree, repair, hold          880  17,672
+Other               Top-level logic, clock tree, repair, hold          880  18,716
                     and port buffers
-Total                                                               85,174 102,037
+Total                                                               85,174 102,734
 ========= ========= ============================================ ========= =======
 
 The aligner has no cells of its own. Synthesis flattens the block, and the
@@ -135,9 +135,9 @@ macro inputs and registers they feed. The u_obuf counts therefore include
 them, and the u_sbrf counts hold the entries and the write side only.
 
 Cells that the layout flow adds or remaps take names of their own and, the
-spares aside, count under Other. In the routed layout these are 7,323 hold
-buffers, 7,165 repair buffers and remapped gates, 1,236 clock buffers, 1,099
-port buffers and 849 top-level cells. The routed count of u_tbuf includes
+spares aside, count under Other. In the routed layout these are 8,105 hold
+buffers, 7,427 repair buffers and remapped gates, 1,233 clock buffers, 1,107
+port buffers and 844 top-level cells. The routed count of u_tbuf includes
 256 tie cells added with the floorplan.
 
 The SRAMs, clock gates and synchronizers are instantiated through wrappers
@@ -489,23 +489,23 @@ samples ``ring_rst_n`` low is dropped. The holding copy is not reset.
 The reset pins are on the west edge, ``core_rst_n`` at y = 62.75 um and
 ``ring_rst_n`` at y = 75.37 um, but the reset registers were placed near
 the middle of the die, about 150 um from the pins. The following table
-gives their positions in R15, as cell origins.
+gives their positions in R16, as cell origins.
 
 =================== ============================== =========================
 Register            Instance                       Position (um)
 =================== ============================== =========================
-r0                  ``u_reset.core_rst_pin``       (149.0, 63.7)
-r1                  ``u_reset.core_rst_middle``    (165.8, 78.8)
-r2, ten copies      ``u_reset.core_rst[0]`` to     x = 114.4 to 207.4,
+r0                  ``u_reset.core_rst_pin``       (149.6, 63.7)
+r1                  ``u_reset.core_rst_middle``    (165.1, 79.4)
+r2, ten copies      ``u_reset.core_rst[0]`` to     x = 113.9 to 207.3,
                     ``[9]``                        y = 46.7 to 98.6
-Ring reset          ``u_reset.ring_rst``           (150.8, 70.2)
+Ring reset          ``u_reset.ring_rst``           (150.6, 70.2)
 =================== ============================== =========================
 
-``core_rst_n`` reaches r0 through a buffer and an inverter. ``ring_rst_n``
-passes two inverters to the ring node's byte-acceptance gate, which lies
-beside the ring reset register at (151.1, 69.9) um, and the register takes
-the output of the first. Most of the ring node's cells lie further east, at
-x = 192.3 to 203.6 um (section 5.3).
+``core_rst_n`` reaches r0 through an inverter and a buffer. ``ring_rst_n``
+passes two inverters, the first at its pin, to the ring node's
+byte-acceptance gate, which lies beside the ring reset register at
+(151.4, 69.9) um, and a third one to the register. Most of the ring node's
+cells lie further east, at x = 192.3 to 203.7 um (section 5.3).
 
 4.3 Clock gating
 ----------------
@@ -531,7 +531,7 @@ Design Review).
 Every flop is a scan flop (SDFH). Scan is inserted after synthesis, and the
 chains are stitched in placement order after a first global placement. A
 chain never mixes clocks, so no lockup latch is needed. The following table
-gives the chains of R15, as the scan shift simulation measured them, with
+gives the chains of R16, as the scan shift simulation measured them, with
 17,760 flops in all.
 
 ============ ============ ============== ======================================
@@ -588,15 +588,15 @@ The floorplan script reports the 61.86 % above, from the netlist as it is
 read. The floorplan check measures the floorplan as written, after the
 floorplan's repair has removed 337 buffers of synthesis and added 938 tie
 cells, which leaves 14,290.0 um\ :sup:`2` of standard cells (counts from
-R15). The check measured 61.77 % in R15, inside its band of one point
+R16). The check measured 61.77 % in R16, inside its band of one point
 around 62 %. It reads the floorplan before the spare cells are placed with
 the tap cells, and with them the utilization of the block at the floorplan
 is 62.21 % (section 5.5).
 
 The clock tree, the timing repair and the hold cells are added later.
-Sign-off counted 15,732.4 um\ :sup:`2` of standard cells in the routed
-block of R15, tap and fill cells not counted. With the macros they take
-66.8 % of the core, and 9,545 um\ :sup:`2` (33.2 %) is left to the halos,
+Sign-off counted 15,818.0 um\ :sup:`2` of standard cells in the routed
+block of R16, tap and fill cells not counted. With the macros they take
+67.1 % of the core, and 9,459 um\ :sup:`2` (32.9 %) is left to the halos,
 the pin channels, the tap and fill cells and any further repair.
 
 5.2 North band
@@ -607,7 +607,7 @@ row of the 14 macros. From the die edge down it takes the 1.08 um core
 margin, the 6.0 um port strip, the macros and their 1 um halo, which is
 41.8 um over the tile buffer (33.6 um macros) and 36.1 um over the window
 buffer (28.0 um macros). The port strip holds the ``win_`` output registers
-(631 of the 640 data bits in R15) and the port buffers.
+(631 of the 640 data bits in R16) and the port buffers.
 
 The pin and macro scripts share one plan of the band in columns from west
 to east, with 1 um kept free at each end of the core. The following table
@@ -636,7 +636,7 @@ macro's west edge, face the channel. Pairs stand back to back 2.0 um
 apart. Soft blockages keep logic out of the channels, which hold the hold
 buffers of the macro inputs. Each macro is then moved by up to three
 sites (0.162 um) so that an M5 track crosses the middle of its pin column
-(R05). The following table gives the row as placed in R15.
+(R05). The following table gives the row as placed in R16.
 
 ============== ==================== ==================== ============ ============
 Group          x (um)               y (um)               Pin channel  Back to back
@@ -652,7 +652,7 @@ narrowest channel keeps 1.84 um of margin. The macro tops lie 6.02 um
 check's 6.0 +/- 0.3 um.
 
 Standard-cell rows continue beside the macro row outside the halos. The
-following table gives their width in R15.
+following table gives their width in R16.
 
 ============================== ===================== ==========
 Space                          x (um)                Width (um)
@@ -668,7 +668,7 @@ East of the tile buffer        207.16 to 241.92           34.76
 The south band is the core below the macro row, 84.3 um high under the
 window buffer and 78.7 um under the tile buffer. Only the register file
 is constrained there. Its cells stay in a band as wide as the window-buffer
-row and 1 um under it, whose height holds them at 45 % density. In R15 the
+row and 1 um under it, whose height holds them at 45 % density. In R16 the
 register file held 1,480 um\ :sup:`2` of cells at the floorplan, which
 gives the following band::
 
@@ -680,7 +680,7 @@ quarter of the window-buffer macros, so each slice of the register file lies
 under its own macros and the 640 read bits run straight up (R04).
 
 The placer puts every other unit. The following table gives where it put
-them in R15, after detailed placement, as the range from the 10th to the
+them in R16, after detailed placement, as the range from the 10th to the
 90th percentile of each unit's cells in x and in y. The aligner is not kept
 as a level of its own in the netlist, and the spare groups (section 5.5)
 are fixed before placement and are left out.
@@ -688,19 +688,19 @@ are fixed before placement and are left out.
 =============================== ======= ================== ==================
 Unit                            Cells   x (um)             y (um)
 =============================== ======= ================== ==================
-Lane 2 (``g_lane[2]``)          17,156  4.4 to 124.8       5.4 to 99.1
-Lane 0 (``g_lane[0]``)          17,276  44.4 to 125.1      8.1 to 43.2
-Register file (``u_sbrf``)      5,795   33.5 to 135.1      60.5 to 82.3
-Output buffer (``u_obuf``)      9,568   35.9 to 151.3      49.4 to 116.9
-Lane 1 (``g_lane[1]``)          17,287  145.5 to 190.6     9.2 to 64.8
-Dispatch (``u_disp``)           450     159.7 to 203.4     34.0 to 77.5
+Lane 2 (``g_lane[2]``)          17,023  4.5 to 124.9       5.4 to 99.1
+Lane 0 (``g_lane[0]``)          17,246  44.4 to 125.1      8.1 to 43.2
+Register file (``u_sbrf``)      5,857   33.3 to 134.9      60.5 to 82.3
+Output buffer (``u_obuf``)      9,530   35.9 to 151.5      49.4 to 116.9
+Lane 1 (``g_lane[1]``)          17,207  145.6 to 190.6     8.9 to 64.8
+Dispatch (``u_disp``)           450     159.9 to 203.5     34.0 to 77.5
 Tile buffer (``u_tbuf``)        512     168.2 to 196.5     95.6 to 116.1
-Ring node (``u_cfg``)           1,705   192.3 to 203.6     45.4 to 75.1
-Reset registers (``u_reset``)   13      114.4 to 190.1     47.0 to 78.8
-Request gate (``u_gate``)       5,294   207.0 to 236.3     53.5 to 106.9
-Fetch tracker (``u_fetch``)     6,597   204.3 to 237.3     7.6 to 52.9
-Watermark table (``u_wm``)      2,320   210.4 to 237.7     92.6 to 117.5
-Repair and port buffers         7,950   22.2 to 219.5      19.2 to 119.6
+Ring node (``u_cfg``)           1,706   192.3 to 203.7     45.4 to 75.3
+Reset registers (``u_reset``)   14      113.9 to 190.3     47.2 to 79.4
+Request gate (``u_gate``)       5,303   207.0 to 236.3     53.5 to 107.2
+Fetch tracker (``u_fetch``)     6,599   204.4 to 237.4     7.6 to 52.9
+Watermark table (``u_wm``)      2,327   210.5 to 237.7     92.6 to 117.5
+Repair and port buffers         8,143   17.0 to 217.3      20.2 to 119.9
 =============================== ======= ================== ==================
 
 Data therefore flows in a U. It enters with the AXI returns at the tile
@@ -742,7 +742,7 @@ M4 shapes of 0.240 x 0.024 um, each on a routing track of its layer (48 nm
 pitch). The window and AXI read pins are spread evenly over the width of
 their macro row and snapped to the tracks, so they fall three or four
 tracks apart. The other north groups are three tracks (0.144 um) apart. The
-following table gives the pins as placed in R15.
+following table gives the pins as placed in R16.
 
 ==================== ====== ===== ======================= =====================
 Group                Pins   Layer Span (um)               Pitch (um)
@@ -812,7 +812,7 @@ the 20 um limit allow for that move. Points on the macros get no group, and
 further groups are added in the pin channels, in the port strip and beside
 the macros at the farthest site left out of reach, until every
 standard-cell site of the core lies within 20 um of the middle of a full
-group. In R15 the pattern placed 49 groups and 20 were added, 69 in all,
+group. In R16 the pattern placed 49 groups and 20 were added, 69 in all,
 and the farthest site lies 19.84 um from a group. The register-file band
 holds nine groups.
 
@@ -854,7 +854,7 @@ M9          2.0        6.0        Vertical mesh and supply pins
 =========== ========== ========== ==============================================
 
 Each rail has 40 M9 straps, from x = 6.08 to 240.08 um for VDD and from
-x = 3.08 to 237.08 um for VSS (R15).
+x = 3.08 to 237.08 um for VSS (R16).
 
 Signals use M1 to M7 only. Each macro bar has five V4 cuts to each M5 strap
 over it. The vias between M5 and M6 are arrays of single cuts, 12 on a core
@@ -889,14 +889,14 @@ straps move.
 
 Static IR drop is limited to 2 % of the supply per rail at the TT corner,
 14.0 mV at 0.70 V, with the workload's activity in the func mode. The
-following table gives the drop in the whole sign-off run R15.
+following table gives the drop in the release run R16.
 
 ===== ================= ============= ================= ==================
 Rail  Drop              Limit         Headroom          Worst point
 ===== ================= ============= ================= ==================
 VDD   9.78 mV, 1.40 %   14.0 mV, 2 %  4.22 mV, 0.60 %   u_obuf.g_ram[3],
                                                         (66.3, 100.3) um
-VSS   9.02 mV, 1.29 %   14.0 mV, 2 %  4.98 mV, 0.71 %   u_obuf.g_ram[5],
+VSS   9.03 mV, 1.29 %   14.0 mV, 2 %  4.97 mV, 0.71 %   u_obuf.g_ram[5],
                                                         (91.0, 100.3) um
 ===== ================= ============= ================= ==================
 
@@ -910,7 +910,7 @@ under 3 mV. The drop of the chip's grid between the bumps and the block's
 M9 adds to these figures, so the chip's budget for each rail must cover the
 sum. Current density was not checked.
 
-The drop rests on 187.8 mW at TT in R15, of which the 14 macros draw
+The drop rests on 188.2 mW at TT in R16, of which the 14 macros draw
 132.1 mW. Both are estimates, because the kit's fakeregfile macros are
 abstract models with no characterized power. Sign-off counts each macro at
 its Liberty power at the workload's activity, 8.1 to 8.2 mW (R07), plus the
@@ -925,17 +925,17 @@ they are planning estimates and not measurements.
 Flops and clock buffers use LVT cells. RVT cells are used for recovery, and
 SLVT cells only where a path needs them. SLVT cells may make up at most 28 %
 of the standard cells, tap, fill and decap cells not counted, and a project
-script counts the share from the final netlist. R15 reported 10.0 % of
-102,037 cells, the spares included. The following table gives the split in
-the routed layout of R15.
+script counts the share from the final netlist. R16 reported 11.1 % of
+102,734 cells, the spares included. The following table gives the split in
+the routed layout of R16.
 
 ========== ========== ==========
 Threshold  Cells      Share
 ========== ========== ==========
-LVT        36,247     35.5 %
-RVT        55,539     54.4 %
-SLVT       10,251     10.0 %
-Total      102,037    100.0 %
+LVT        37,905     36.9 %
+RVT        53,469     52.0 %
+SLVT       11,360     11.1 %
+Total      102,734    100.0 %
 ========== ========== ==========
 
 8. Timing
@@ -975,29 +975,34 @@ outside delay is 0 for all ports, so hold at the ports is checked with no
 outside delay. ``axi_rdata`` and the ``wm_`` inputs are registered at the
 pins.
 
-``win_ready`` drives only enables (section 3.4). In the routed layout of R15
-its worst path takes 293.0 ps from the outside delay to the read enable of
-``u_obuf.g_ram[4]``, 118.6 ps of it in three hold buffers, and keeps
-+30.9 ps of setup slack at SS. The registers of the output stage keep
-+41.6 ps (``u_obuf.win_valid``). These figures come from a separate timing
-session on that layout, with the functional-mode constraints and wires
-extracted as in the flow check. The session found the block's worst setup
-slack at +20.6 ps on the same path as the sign-off of R15.
+``win_ready`` drives only enables (section 3.4). In the routed layout of R16
+its worst path takes 280.5 ps from the outside delay to the read enable of
+``u_obuf.g_ram[2]``, 86.2 ps of it in two hold buffers, and keeps +15.5 ps
+of setup slack at SS. The read-address registers behind the read enable
+keep +23.3 ps (``u_obuf.ram_addr[2]``) and the registers of the output
+stage +32.6 ps (``u_obuf.win_tag[5]``). These figures come from a separate
+timing session on that layout, with the functional-mode constraints and
+wires extracted as in the flow check. The session found the block's worst
+setup slack at +13.2 ps, at the watermark input ``wm_row[21]``, as the flow
+check did. Sign-off counted the port budgets from the clock of another
+register (``u_sbrf.g_entry[9].stored[61]``) and found its worst setup path
+in lane 1 (section 8.3).
 
 8.3 Internal paths
 ------------------
 
-In R15 the worst setup path at SS lies in lane 1, from the unpack register
-``g_lane[1].u_lane.u_unpack.lvl_ac[213]`` through the multiply by
-SCALE[qp mod 6] to ``g_lane[1].u_lane.u_dequant.coef_ac[298]``, the Q stage
-of section 3.1, at +20.6 ps. The worst hold path at FF is the scan path from
-``u_fetch.meta_write[95]`` to the SI pin of ``u_fetch.meta_write[47]``, at
-+8.3 ps. The register-file report of R15 gave the following worst slacks,
+In R16 the worst setup path at SS lies in lane 1, from the unpack register
+``g_lane[1].u_lane.u_unpack.lvl_scale[19]``, which holds a scale select,
+through the multiply by SCALE[qp mod 6] to
+``g_lane[1].u_lane.u_dequant.coef_ac[278]``, the Q stage of section 3.1, at
++17.9 ps. The worst hold path at FF is the scan path from
+``u_gate.g_entry[4].entry[46]`` to the SI pin of ``u_fetch.ar_addr[28]``, at
++9.1 ps. The register-file report of R16 gave the following worst slacks,
 with extracted wires.
 
 =================================== =============== ===============
 Paths                               Setup, SS       Hold, FF
 =================================== =============== ===============
-Register-file writes                +93.6 ps        +11.1 ps
-Register-file reads                 +109.2 ps       +16.8 ps
+Register-file writes                +77.2 ps        +11.0 ps
+Register-file reads                 +141.7 ps       +18.6 ps
 =================================== =============== ===============
