@@ -24,6 +24,15 @@ Release   Commit  Run     What changed
                           power (Recifo-RFD Integration Notes, sections 5.5
                           and 5.6). The layout, the Liberty models and the
                           SDCs are those of release 1.0, byte for byte.
+1.1       01b4d9a R16     69 groups of spare cells in the base layers,
+                          for fixes in the metal layers alone (Recifo-RFD
+                          Design Specification, section 5.5, and
+                          Integration Notes, section 6), and every port's
+                          buffer kept at its pin. The layout was placed
+                          and routed anew at the frozen outline with the
+                          RTL, constraints, pins and pin order of 1.0.1.
+                          The abstract, both Liberty models and all four
+                          SDCs are new. The pin-order file is unchanged.
 ========= ======= ======= ==============================================
 
 Release 1.0's abstract, as the layout tool wrote it, obstructs the whole die

@@ -383,8 +383,10 @@ between the two flags. The sub-block is readable in c13.
 
 The output buffer (``rfd_obuf``) is a 64-window FIFO in ten fakeregfile_64x64
 macros, with 64 bits of each window in each macro, followed by a registered
-output stage that drives the ``win_`` ports. ``win_ready`` reaches only the
-D-side enables of the output stage and the read enables of the ten macros.
+output stage that drives the ``win_`` ports. ``win_ready`` reaches only
+enables: the D-side enables of the output stage, the read enables of the ten
+macros, and the enables of the read address and read pointer registers,
+which follow the read enable.
 
 Dispatch holds 64 credits, one for each window of the buffer. It reads a
 tile with ``done`` = 1 only when it holds a credit, and takes the credit at

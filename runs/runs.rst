@@ -19,7 +19,11 @@ R12 from one of the release commit 7488fa1. R13 rebuilt that layout, byte
 for byte in its views but the abstract, and checked the new abstract and a
 top-level trial around it; it has no layout figures of its own. The
 release run R14 was made from a clean checkout of the release commit
-f78b42a.
+f78b42a. R15 added the spare cells and was made in the working tree of
+commit 190f406, and the release run R16 from a clean checkout of the
+release commit 01b4d9a. From R15 on, the area is the flow's movable and
+fixed cell area after the ECO, spares, taps and macros included (19,303 um2
+for R14 on that basis).
 
 ===== ================ ========= ========== ========= ========== ===== ========= =========
 Run   Stage reached    WNS (ps)  TNS (ps)   Hold (ps) Overflow   DRC   Area      Commit
@@ -39,6 +43,8 @@ R11   Sign-off         +19.0 (2) 0          +8.4 (2)  0          0     19,282   
 R12   Release          +19.0 (2) 0          +8.4 (2)  0          0     19,282    7488fa1
 R13   Views, top trial --        --         --        --         --    --        0350f8b
 R14   Release          +19.0 (2) 0          +8.4 (2)  0          0     19,282    f78b42a
+R15   Sign-off         +20.6 (2) 0          +8.3 (2)  2          0     19,346    190f406
+R16   Release          +17.9 (2) 0          +9.1 (2)  5          0     19,431    01b4d9a
 ===== ================ ========= ========== ========= ========== ===== ========= =========
 
 (1) Synthesis' own estimate at LANES = 4.
