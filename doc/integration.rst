@@ -690,6 +690,9 @@ Scan         out    +228.8       +82.0        ``scan_out[0]``, ``scan_out[3]``
 
 The ports sit 24 um from the pins, so these slacks hold the budgets with a
 short top wire. A neighbour's own wire to the block is part of its share.
+The watermark and window inputs keep less than 3 ps at SS (``wm_row[21]``
+and ``win_ready``), so the watermark sources and the MC unit must bring
+those wires to the pins within their shares with little to spare.
 
 6. Spare cells
 ==============
