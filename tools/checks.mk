@@ -29,9 +29,11 @@ CELL_MODELS      = $(LAYOUT_DIR)/cells.v
 # Four-state reset simulation of the RTL
 # ----------------------------------------------------------------------------
 
+XPROP_BENCH ?= tests/xprop/rfd_xprop_tb.sv
+
 xsim:
 	mkdir -p $(CHECKS_DIR)/xprop
-	$(POPPY) sim $(RTL_FILES) $(GATE_MODEL) $(MACRO_MODELS) tests/xprop/rfd_xprop_tb.sv \
+	$(POPPY) sim $(RTL_FILES) $(GATE_MODEL) $(MACRO_MODELS) $(XPROP_BENCH) \
 	  --top rfd_xprop_tb --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
 	  > $(CHECKS_DIR)/xprop/xsim.log 2>&1 || (tail -20 $(CHECKS_DIR)/xprop/xsim.log; exit 1)
 	tail -1 $(CHECKS_DIR)/xprop/xsim.log | grep "XPROP PASS" || (tail -20 $(CHECKS_DIR)/xprop/xsim.log; exit 1)
