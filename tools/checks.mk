@@ -109,3 +109,47 @@ equivalence-synth: $(SYNTH_NETLIST)
 # reference and turned into an internal wire in the netlist's copy.
 equivalence-layout: layout-netlist
 	$(call equivalence,layout,$(FUNCTION_NETLIST),scan_en: 0,--remove-port scan_out)
+
+# ----------------------------------------------------------------------------
+# Release 1.2 cases on release 1.1
+# ----------------------------------------------------------------------------
+
+# The patched testbench's read_error run must fail on the frozen RTL and on
+# release 1.1's layout netlist, which have no ERROR register. The basic run
+# on the same netlist must pass, to show that the netlist set-up works.
+RELEASE11_DIR   = $(CHECKS_DIR)/release11
+RELEASE11_BENCH = $(ECO_SRC)/model/rfd_model_pkg.sv $(addprefix $(ECO_SRC)/tb/,rfd_tb_support.sv \
+                  rfd_tb_axi_memory.sv rfd_tb_mc.sv rfd_tb_port_checker.sv rfd_tb_ring_driver.sv \
+                  rfd_tb_watermark_driver.sv rfd_tb.sv)
+RELEASE11_RUN   = +test=read_error +seed=11 +period_ns=0.678
+
+.PHONY: eco-cases-on-1.1
+eco-cases-on-1.1: $(ECO_SOURCES)
+	rm -rf $(RELEASE11_DIR)
+	mkdir -p $(RELEASE11_DIR)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --cc --main --exe --build -j $(CHECK_THREADS) --prefix Vbench \
+	  --top-module rfd_tb -o bench --x-initial unique --x-assign unique --Mdir $(RELEASE11_DIR)/rtl_obj \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" $(RTL_FILES) $(GATE_MODEL) $(MACRO_MODELS) $(RELEASE11_BENCH) \
+	  > $(RELEASE11_DIR)/rtl_build.log 2>&1 || (tail -20 $(RELEASE11_DIR)/rtl_build.log; exit 1)
+	$(RELEASE11_DIR)/rtl_obj/bench +verilator+seed+1 +verilator+error+limit+1000 $(RELEASE11_RUN) \
+	  > $(RELEASE11_DIR)/rtl_read_error.log 2>&1; echo "exit $$?" >> $(RELEASE11_DIR)/rtl_read_error.log
+	RFD_CELL_MODELS=$(RELEASE11_DIR)/cells.v yosys -q -l $(RELEASE11_DIR)/cells.log -c scripts/scan_cells.tcl
+	$(POPPY) sim $(RELEASE11_DIR)/cells.v $(GATE_MODEL) $(MACRO_MODELS) $(FLOW_RESULTS)/6_final.v rtl/rfd_pkg.sv \
+	  $(RELEASE11_BENCH) --top rfd_tb -nospecify --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+	  $(RELEASE11_RUN) > $(RELEASE11_DIR)/netlist_read_error.log 2>&1; \
+	  echo "exit $$?" >> $(RELEASE11_DIR)/netlist_read_error.log
+	$(POPPY) sim $(RELEASE11_DIR)/cells.v $(GATE_MODEL) $(MACRO_MODELS) $(FLOW_RESULTS)/6_final.v rtl/rfd_pkg.sv \
+	  $(RELEASE11_BENCH) --top rfd_tb -nospecify --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+	  +test=basic +seed=1 +period_ns=0.678 > $(RELEASE11_DIR)/netlist_basic.log 2>&1; \
+	  echo "exit $$?" >> $(RELEASE11_DIR)/netlist_basic.log
+	@failed=0; \
+	for run in rtl_read_error netlist_read_error; do \
+	  log=$(RELEASE11_DIR)/$$run.log; \
+	  if grep -q "FAIL ERROR reads" $$log && grep -q "^BENCH FAIL" $$log && ! grep -q "BENCH PASS" $$log; then \
+	    echo "PASS $$run failed on release 1.1, as it must: $$(grep -c 'FAIL ' $$log) failures, first: $$(grep -m1 'FAIL ' $$log)"; \
+	  else echo "FAIL $$run did not fail on release 1.1 ($$(tail -1 $$log))"; failed=1; fi; done; \
+	if grep -q "BENCH PASS" $(RELEASE11_DIR)/netlist_basic.log && grep -q "^exit 0" $(RELEASE11_DIR)/netlist_basic.log; then \
+	  echo "PASS netlist_basic passed on release 1.1"; \
+	else echo "FAIL netlist_basic did not pass on release 1.1"; failed=1; fi; \
+	exit $$failed
