@@ -26,6 +26,7 @@ $(STAMP_DIR)/%.sha256: FORCE
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 include tools/checks.mk
 include model/model.mk
 
@@ -94,6 +95,7 @@ checks: place
 # against it. CI stops at the ECO, whose routed DEF then stands for the final.
 SPARE_FINAL_DEF ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/5_route.def))
 SPARE_LOGS       = $(SIGNOFF_OUT)/spares
+SPARES_USED     ?=
 
 floorplan-check:
 	mkdir -p $(SPARE_LOGS)
@@ -102,7 +104,7 @@ floorplan-check:
 	RFD_DEF=$(PLACED_DEF) openroad -python -exit scripts/check_spares.py > $(SPARE_LOGS)/placed.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL) |^     |^check_spares|^error" $(SPARE_LOGS)/placed.log; exit $$status
 	@test -n "$(SPARE_FINAL_DEF)" || (echo "check_spares: no routed or final layout"; exit 1)
-	RFD_DEF=$(SPARE_FINAL_DEF) RFD_SPARE_REFERENCE=$(PLACED_DEF) \
+	RFD_DEF=$(SPARE_FINAL_DEF) RFD_SPARE_REFERENCE=$(PLACED_DEF) RFD_SPARES_USED=$(SPARES_USED) \
 	  openroad -python -exit scripts/check_spares.py > $(SPARE_LOGS)/final.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL) |^     |^check_spares|^error" $(SPARE_LOGS)/final.log; exit $$status
 
@@ -117,17 +119,21 @@ floorplan-check-negative:
 
 # Kept out of flow/, so that a change to the views leaves the layout as built.
 
-VIEWS_DIR = $(CURDIR)/build/views
-VIEWS_RUN = RFD_ROOT=$(CURDIR) RFD_DB=$(FLOW_RESULTS)/6_final.odb RFD_VIEWS=$(VIEWS_DIR)
+VIEWS_DIR     = $(CURDIR)/build/views
+VIEWS_RESULTS = $(FLOW_RESULTS)
+VIEWS_RUN     = RFD_ROOT=$(CURDIR) RFD_DB=$(VIEWS_RESULTS)/6_final.odb RFD_VIEWS=$(VIEWS_DIR)
 HANDOFF_CASES = func-slow func-fast shift-slow shift-fast
 HANDOFF_CASE  = RFD_MODE=$(word 1,$(subst -, ,$*)) RFD_CORNER=$(word 2,$(subst -, ,$*))
 
 # The parasitics come first, since the timing models are written on them.
-.PHONY: views views-check
+.PHONY: views views-write views-check
 views: finish
+	$(MAKE) --no-print-directory views-write
+
+views-write:
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
-	RFD_DEF=$(FLOW_RESULTS)/6_final.def RFD_SPEF=$(VIEWS_DIR)/recifo_rfd_SS.spef \
+	RFD_DEF=$(VIEWS_RESULTS)/6_final.def RFD_SPEF=$(VIEWS_DIR)/recifo_rfd_SS.spef \
 	  openroad -exit -no_splash scripts/views_spef.tcl > $(VIEWS_DIR)/views_spef.log 2>&1 \
 	  || (tail -5 $(VIEWS_DIR)/views_spef.log; exit 1)
 	cp $(VIEWS_DIR)/recifo_rfd_SS.spef $(VIEWS_DIR)/recifo_rfd_FF.spef
@@ -135,14 +141,14 @@ views: finish
 	  || (tail -5 $(VIEWS_DIR)/views_slow.log; exit 1)
 	$(VIEWS_RUN) RFD_CORNER=fast $(LAYOUT_EXE) -exit scripts/views.tcl > $(VIEWS_DIR)/views_fast.log 2>&1 \
 	  || (tail -5 $(VIEWS_DIR)/views_fast.log; exit 1)
-	RFD_DEF=$(FLOW_RESULTS)/6_final.def RFD_LEF=$(VIEWS_DIR)/recifo_rfd.lef \
+	RFD_DEF=$(VIEWS_RESULTS)/6_final.def RFD_LEF=$(VIEWS_DIR)/recifo_rfd.lef \
 	  openroad -python -exit scripts/abstract_lef.py > $(VIEWS_DIR)/abstract_lef.log 2>&1 \
 	  || (tail -5 $(VIEWS_DIR)/abstract_lef.log; exit 1)
 	for corner in SS FF; do \
 	  sed -i "1s|^/\* generated-by:.*|/* recifo_rfd_$$corner.lib  Timing model of recifo_rfd at $$corner, written by scripts/views.tcl */|" \
 	    $(VIEWS_DIR)/recifo_rfd_$$corner.lib; done
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/recifo_rfd.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/recifo_rfd.v
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/recifo_rfd.gds
+	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/recifo_rfd.v
 	tclsh scripts/pin_order.tcl rtl/recifo_rfd.sv rtl/rfd_pkg.sv > $(VIEWS_DIR)/pin_order.cfg
 	$(MAKE) --no-print-directory -j 4 $(addprefix handoff-sdc-,$(HANDOFF_CASES))
 
@@ -170,6 +176,7 @@ ABSTRACT_PIN_ORDER ?= flow/pin_order.cfg
 # its header lines.
 ABSTRACT_DEF       ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/5_route.def))
 ABSTRACT_LOGS       = $(SIGNOFF_OUT)/abstract
+ABSTRACT_COMMITTED ?= handoff/recifo_rfd.lef
 .PHONY: abstract-check abstract-check-negative
 abstract-check:
 	mkdir -p $(ABSTRACT_LOGS)
@@ -183,7 +190,7 @@ abstract-check:
 # The access check must fail the release 1.0 abstract and a copy of the
 # committed one with seeded faults.
 abstract-check-negative:
-	scripts/abstract_check_negative.sh "$(ABSTRACT_DEF)" handoff/recifo_rfd.lef $(ABSTRACT_LOGS)/negative
+	scripts/abstract_check_negative.sh "$(ABSTRACT_DEF)" $(ABSTRACT_COMMITTED) $(ABSTRACT_LOGS)/negative
 
 # ----------------------------------------------------------------------------
 # Top-level trial
@@ -248,13 +255,23 @@ OWN_FAILED  = $(SIGNOFF_OUT)/own_checks_failed.txt
 SPEF_slow   = SS
 SPEF_fast   = FF
 
-signoff: views
+# Both levels: release 1.1 (rfd) and its metal fix, release 1.2 (rfd_eco).
+# The two sign-off runs go one after the other, for their memory.
+OWN_CHECKS     = views-check abstract-check-negative top-trial scan-sim xsim equivalence checks \
+                 floorplan-check-negative slvt-share
+ECO_OWN_CHECKS = eco-views-check eco-abstract-check-negative eco-top-trial eco-scan-sim eco-xsim \
+                 eco-equivalence eco-checks eco-spare-check-negative eco-slvt-share eco-cases-on-1.1
+
+signoff: views eco-views eco-synth
 	mkdir -p $(SIGNOFF_OUT) && rm -f $(OWN_FAILED) && touch $(OWN_FAILED)
-	for check in views-check abstract-check-negative top-trial scan-sim xsim equivalence checks floorplan-check-negative slvt-share; do \
+	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || echo "$$check" >> $(OWN_FAILED); done
 	$(SIGNOFF) run $(SIGNOFF_CFG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/rfd || echo "signoff" >> $(OWN_FAILED)
 	for corner in slow fast; do \
 	  $(MAKE) --no-print-directory regfile-report-$$corner || echo "regfile-report-$$corner" >> $(OWN_FAILED); done
+	$(SIGNOFF) run signoff/rfd_eco.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/rfd_eco || echo "signoff-eco" >> $(OWN_FAILED)
+	for corner in slow fast; do \
+	  $(MAKE) --no-print-directory eco-regfile-report-$$corner || echo "eco-regfile-report-$$corner" >> $(OWN_FAILED); done
 	@if [ -s $(OWN_FAILED) ]; then echo "failed: $$(tr '\n' ' ' < $(OWN_FAILED))"; exit 1; fi
 	@echo "signoff and own checks passed"
 

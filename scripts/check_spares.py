@@ -3,6 +3,7 @@
 # ============================================================================
 #
 # RFD_DEF=.../3_place.def [RFD_SPARE_REFERENCE=.../3_place.def]
+#   [RFD_SPARES_USED=.../6_0_eco_spares.txt]
 # openroad -python -exit scripts/check_spares.py
 #
 # Items:
@@ -17,6 +18,9 @@
 #   spare_clock_scan  no spare pin is on a clock net or a scan net
 #   spare_unchanged   with a reference layout: the same spares, of the same
 #                     cells, in the same places
+#   spare_used        with a list of the spares that a metal fix uses: each
+#                     exists and is named, a group with one of them no longer
+#                     counts as full, and the items above leave their pins out
 # Exit 1 on any failure or on an input that cannot be read.
 
 import collections
@@ -52,6 +56,7 @@ CLOCK_PORTS = ["core_clk", "ring_clk"]
 NAME = re.compile(r"^(spare_\d+)_\w+$")
 
 results = []
+used = set()
 
 
 def result(name, ok, detail, faults=()):
@@ -153,7 +158,8 @@ def check_groups(groups):
     for name, insts in sorted(groups.items()):
         counts = collections.Counter(inst.getMaster().getName() for inst in insts)
         if counts == collections.Counter(GROUP):
-            full.append(name)
+            if not any(inst.getName() in used for inst in insts):
+                full.append(name)
         else:
             extra = counts - collections.Counter(GROUP)
             short = collections.Counter(GROUP) - counts
@@ -197,9 +203,15 @@ def check_reach(block, groups, full, dbu):
         if distance[index] > worst:
             worst = float(distance[index])
             where = (xs[index] / dbu, y / dbu)
-    result("spare_reach", far == 0,
-           "%d sites in %d rows, farthest %.2f um from a full group at (%.1f, %.1f), %d beyond %.0f um"
-           % (sites, len(rows), worst / dbu, where[0], where[1], far, REACH))
+    detail = ("%d sites in %d rows, farthest %.2f um from a full group at (%.1f, %.1f), %d beyond %.0f um"
+              % (sites, len(rows), worst / dbu, where[0], where[1], far, REACH))
+
+    # A fix uses up groups, so after it the reach is a figure. The bound
+    # holds for the base layers, which the release's own layout checks.
+    if used:
+        result("spare_reach", True, detail + " (after the fix, not bounded)")
+    else:
+        result("spare_reach", far == 0, detail)
 
 
 def check_ties(groups):
@@ -213,6 +225,8 @@ def check_ties(groups):
                         tie_nets.add(iterm.getNet().getName())
         members = {inst.getName() for inst in insts}
         for inst in insts:
+            if inst.getName() in used:
+                continue
             for iterm in signal_iterms(inst):
                 if is_output(iterm):
                     continue
@@ -234,7 +248,7 @@ def check_outputs(groups):
     outputs = 0
     for insts in groups.values():
         for inst in insts:
-            if inst.getMaster().getName() in TIES:
+            if inst.getMaster().getName() in TIES or inst.getName() in used:
                 continue
             for iterm in signal_iterms(inst):
                 if not is_output(iterm):
@@ -257,6 +271,8 @@ def check_clock_scan(block, groups):
     faults = []
     for insts in groups.values():
         for inst in insts:
+            if inst.getName() in used:
+                continue
             for iterm in signal_iterms(inst):
                 net = iterm.getNet()
                 if net is None:
@@ -290,12 +306,31 @@ def check_unchanged(groups, reference_path):
            "%d spares in %s, %d changed" % (len(before), os.path.basename(reference_path), len(faults)), faults)
 
 
+def read_used(path, groups):
+    names = []
+    with open(path) as listing:
+        for line in listing:
+            fields = line.split()
+            if fields and not fields[0].startswith("#"):
+                names.append(fields[0])
+    known = {inst.getName() for insts in groups.values() for inst in insts}
+    missing = [name for name in names if name not in known]
+    used.update(name for name in names if name in known)
+    touched = sorted({NAME.match(name).group(1) for name in used})
+    result("spare_used", bool(names) and not missing,
+           "%d spares used in %d groups (%s): %s" % (len(used), len(touched), ", ".join(touched), " ".join(sorted(used))),
+           ["%s is no spare" % name for name in missing])
+
+
 def main():
     def_path = lg.need_env("RFD_DEF")
     _, block = lg.read_layout(odb, def_path)
     dbu = block.getDbUnitsPerMicron()
     print("check_spares: %s" % def_path)
     groups = spares_of(block)
+    used_path = os.environ.get("RFD_SPARES_USED")
+    if used_path:
+        read_used(used_path, groups)
     full = check_groups(groups)
     check_reach(block, groups, full, dbu)
     check_ties(groups)
