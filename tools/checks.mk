@@ -100,6 +100,26 @@ define equivalence
 	test $$status -eq 0
 endef
 
+# $(call equivalence_netlists,NAME,GOLDEN,CANDIDATE,CONSTANTS): the golden's
+# scan_out becomes an internal wire, as the candidate's does.
+define equivalence_netlists
+	@test -s $(2) || (echo "$(2) is missing"; exit 1)
+	@test -s $(3) || (echo "$(3) is missing"; exit 1)
+	mkdir -p $(CHECKS_DIR)/eqcheck/$(1)
+	@echo "equivalence $(1): $(3) against $(2) in $$(realpath $(CHECKS_DIR)/eqcheck/$(1))"
+	@job=$$(realpath $(CHECKS_DIR)/eqcheck/$(1)) && rm -rf $$job/in $$job/*.json $$job/*.log && mkdir $$job/in && \
+	sed -e '0,/scan_in, scan_out,/s//scan_in,/' -e 's/^  output \[16:0\] scan_out;/  wire [16:0] scan_out;/' \
+	  $(2) > $$job/in/gold.v && \
+	cp $(3) $$job/in/net.v && \
+	sed -e "s|@LIBERTY@|$(call quoted,$(CELL_LIBS) $(MACRO_LIBS))|" -e "s|@CONSTANTS@|$(4)|" \
+	  -e "s|@BUDGET@|$(EQCHECK_WALL)|" -e "s|@THREADS@|$(CHECK_THREADS)|" tools/eqcheck_netlist_job.yaml > $$job/job.yaml && \
+	cd $$job && start=$$(date +%s) && status=0 && \
+	{ $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; } && \
+	{ grep -h "Verdict" eqcheck.log run.log | tail -1 | cut -c1-400; } && \
+	echo "equivalence $(1): exit $$status after $$(( $$(date +%s) - start )) s" && \
+	test $$status -eq 0
+endef
+
 equivalence: equivalence-synth equivalence-layout
 
 equivalence-synth: $(SYNTH_NETLIST)
@@ -153,3 +173,12 @@ eco-cases-on-1.1: $(ECO_SOURCES)
 	  echo "PASS netlist_basic passed on release 1.1"; \
 	else echo "FAIL netlist_basic did not pass on release 1.1"; failed=1; fi; \
 	exit $$failed
+
+# The layout of a metal fix against the resynthesized patched RTL. Its
+# logic comes from release 1.1's synthesis, so the hints of the new one do
+# not lead to it, and a direct comparison with the patched RTL ended with
+# no answer. The chain through the new synthesis netlist, which
+# equivalence-synth proves equal to the patched RTL, needs no hints.
+.PHONY: equivalence-fix
+equivalence-fix: layout-netlist
+	$(call equivalence_netlists,fix,$(SYNTH_NETLIST),$(FUNCTION_NETLIST),scan_en: 0)
