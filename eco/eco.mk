@@ -148,8 +148,11 @@ eco-xsim: $(ECO_SOURCES)
 ECO_EQUIVALENCE = CHECKS_DIR=$(ECO_CHECKS) RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) \
                   STAMP_DIR=$(ECO_DIR)/stamps LAYOUT_DEF=$(ECO_FINAL_DEF)
 
+# The fixed layout is proved equal to the patched RTL in two steps, through
+# the resynthesized netlist. eco-equivalence-layout compares it with the
+# patched RTL directly, which has ended with no answer.
 eco-equivalence: $(ECO_SOURCES)
-	$(MAKE) --no-print-directory equivalence $(ECO_EQUIVALENCE)
+	$(MAKE) --no-print-directory equivalence-synth equivalence-fix $(ECO_EQUIVALENCE)
 
 eco-equivalence-layout: $(ECO_SOURCES)
 	$(MAKE) --no-print-directory equivalence-layout $(ECO_EQUIVALENCE)
