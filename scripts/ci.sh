@@ -29,12 +29,17 @@ step lint lint
 step model-test model-test
 
 # The testbench with coverage and mutants runs beside synthesis and the
-# layout, which use 8 threads. The synthesis netlist's equivalence check
-# starts as soon as the netlist exists.
+# layout, which use 8 threads, and so does the patched testbench of release
+# 1.2 on the patched RTL. The synthesis netlist's equivalence check starts as
+# soon as the netlist exists.
+step eco-src eco-src
 step bench-ci bench-ci &
+step eco-bench-ci eco-bench-ci &
 step synth synth
 step equivalence-synth equivalence-synth &
-step layout eco
+step eco-synth eco-synth
+step layout finish
+step eco-layout eco-layout
 wait
 
 # Checks of the routed layout, side by side. The committed abstract is held
@@ -50,14 +55,20 @@ step floorplan-negative floorplan-check-negative &
 step abstract-check abstract-check ABSTRACT_LEF=handoff/recifo_rfd.lef &
 step abstract-negative abstract-check-negative &
 step top-trial top-trial &
+step eco-equivalence eco-equivalence &
+step eco-checks eco-checks &
+step eco-spare-negative eco-spare-check-negative &
 wait
 
 # Results
 for log in $logs/flow-check-*.log $logs/floorplan-check.log; do
   grep -E "^FAIL |^(flow_check|check_floorplan|check_spares):" "$log" | sed "s/^/$(basename "$log" .log): /"
 done
-grep -hE "^(FAIL|PASS) negative " $logs/floorplan-negative.log
-grep -hE "^equivalence .*: exit|SIGNOFF" $logs/equivalence-*.log $logs/early.log $logs/bench-ci.log
+grep -E "^FAIL |^check_spares:|^PASS spare_used" $logs/eco-checks.log | sed "s/^/eco-checks: /" | cut -c1-200
+grep -hE "^rfd eco:" $logs/eco-layout.log
+grep -hE "^(FAIL|PASS) negative " $logs/floorplan-negative.log $logs/eco-spare-negative.log
+grep -hE "^equivalence .*: exit|SIGNOFF" $logs/equivalence-*.log $logs/eco-equivalence.log $logs/early.log \
+  $logs/bench-ci.log $logs/eco-bench-ci.log
 grep -hE "^(FAIL|PASS negative) |^(check_abstract|check_abstract_access|check_top_trial):|^PASS slack" \
   $logs/abstract-check.log $logs/abstract-negative.log $logs/top-trial.log
 echo "ci: $(( $(date +%s) - begin )) s in all"
