@@ -262,10 +262,18 @@ OWN_CHECKS     = views-check abstract-check-negative top-trial scan-sim xsim equ
 ECO_OWN_CHECKS = eco-views-check eco-abstract-check-negative eco-top-trial eco-scan-sim eco-xsim \
                  eco-equivalence eco-checks eco-spare-check-negative eco-slvt-share eco-cases-on-1.1
 
+# The own checks of the two levels run side by side, each check's output
+# in a log of its own, which is printed when both lists are done.
+OWN_LOGS = $(SIGNOFF_OUT)/own
+
 signoff: views eco-views eco-synth
-	mkdir -p $(SIGNOFF_OUT) && rm -f $(OWN_FAILED) && touch $(OWN_FAILED)
-	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || echo "$$check" >> $(OWN_FAILED); done
+	mkdir -p $(SIGNOFF_OUT) $(OWN_LOGS) && rm -f $(OWN_FAILED) $(OWN_LOGS)/*.log && touch $(OWN_FAILED)
+	for list in "$(OWN_CHECKS)" "$(ECO_OWN_CHECKS)"; do \
+	  for check in $$list; do \
+	    $(MAKE) --no-print-directory $$check > $(OWN_LOGS)/$$check.log 2>&1 || echo "$$check" >> $(OWN_FAILED); \
+	  done & \
+	done; wait
+	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do echo "== $$check"; cat $(OWN_LOGS)/$$check.log; done
 	$(SIGNOFF) run $(SIGNOFF_CFG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/rfd || echo "signoff" >> $(OWN_FAILED)
 	for corner in slow fast; do \
 	  $(MAKE) --no-print-directory regfile-report-$$corner || echo "regfile-report-$$corner" >> $(OWN_FAILED); done
