@@ -16,11 +16,13 @@ found three more (DR-10 to DR-12), which are settled in the Recifo-RFD
 Interface Specification. The interface specification then went through the
 same review, which found four faults in the resets and the commit handshake
 (DR-13 to DR-16). The later use of the spare lane cycle had the same review
-too (DR-17).
+too (DR-17). The release 1.2 change, which adds the ERROR register as a
+metal-only fix, gave three more (DR-18 to DR-20).
 
-Covering tests are named by their testbench run. The states are those of
-the runs on commit dc0ef94 and later. The following table gives each fault
-and its state.
+Covering tests are named by their testbench run. The states of DR-1 to
+DR-17 are those of the runs on commit dc0ef94 and later. The run record of
+release 1.2 gives the results of the runs that cover DR-18 to DR-20. The
+following table gives each fault and its state.
 
 .. list-table::
    :header-rows: 1
@@ -220,3 +222,42 @@ and its state.
      - The lane's 13-cycle assertion in every run, and the pipeline model
        with the spare cycle spent before the register-file write.
      - Fixed in the specification. Runs pass
+   * - DR-18
+     - A read error sets a sticky bit in STATUS. Firmware then commits
+       corrected BASE values and waits for STATUS to read 0 (Interface
+       Specification, section 5.3), which does not happen before the next
+       core reset, and the firmware waits until then.
+     - High
+     - The sticky bit is a register of its own, ERROR at 0x0E, which only a
+       core reset clears. STATUS keeps its two bits (Interface
+       Specification, section 5.4).
+     - Run ``read_error``, with a commit of corrected values after an
+       error, in which STATUS must read 0 while ERROR stays 1.
+     - Fixed in release 1.2
+   * - DR-19
+     - The metal fix ORs the read term of 0x0E into the D pin of
+       ``ring_out[0]``. That register loads only when ``take`` is 1 and
+       holds otherwise. In a gap before byte 2 of a read of 0x0E with ERROR
+       at 1, ``take`` is 0 and the netlist loads a 1 that the RTL does not.
+       ``ring_out_vld`` is 0 in that cycle, but equivalence checking fails
+       from every such state.
+     - Medium
+     - The new read term is qualified by ``take``, so that ``ring_out``
+       holds when ``take`` is 0, as in the RTL.
+     - Equivalence checking of the netlist of the metal fix against the
+       patched RTL, in CI and in sign-off.
+     - Fixed in release 1.2
+   * - DR-20
+     - A core reset clears the read-error flag on a ``core_clk`` edge,
+       and the ring side takes it through two ``ring_clk`` stages. A clear that falls
+       inside the first stage's sampling window holds the old value for
+       one more edge, so a read in the first ring cycle after the core
+       leaves reset can still return 1. The clear cannot be promised at a
+       fixed ring edge.
+     - Low
+     - The Interface Specification, section 5.4, states the window counted
+       from the clearing edge, in which the third ``ring_clk`` edge may
+       give either value and the fourth and later give 0.
+     - Run ``read_error``, with a read of ERROR in the first ring cycle
+       after a core reset.
+     - Fixed in release 1.2

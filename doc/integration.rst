@@ -185,9 +185,11 @@ From L       ``req_ready``, ``axi_arvalid``, Bytes dropped from L on.
 Out of reset Third rising edge after H       First byte taken at the second
                                              edge that samples the pin high
 Cleared      Request queue, reads, window    Ring-side registers, byte
-             buffer and watermark table.     count, handshake state
-             Configuration marked invalid
-Unchanged    Ring side                       Core configuration and traffic
+             buffer, watermark table and     count, handshake state
+             ERROR. Configuration marked
+             invalid
+Unchanged    Ring side                       Core configuration and
+                                             traffic, ERROR
 ============ =============================== ==============================
 
 A ``core_rst_n`` pulse of any length, one edge included, resets the whole
@@ -224,6 +226,22 @@ The block then raises ``req_ready`` by itself. A commit during traffic
 completes only after every accepted request has had its read addresses
 computed, which includes waiting for its watermark. A commit is therefore
 best sent between pictures.
+
+From release 1.2 the node also holds the read-only register ERROR at
+address 0x0E, whose bit 0 is 1 once a read has returned SLVERR or DECERR
+since the last core reset (Recifo-RFD Interface Specification, section
+5.4). Release 1.1 reads the address as 0. Firmware reads ERROR after
+configuring and committing, and again after traffic. A 1 means that the
+fabric refused at least one read, which points to a wrong BASE or PITCH or
+to a frame store that is not mapped. A commit of corrected values does not
+clear ERROR, and only a core reset does. After a core reset, firmware must
+read ERROR only once the window of the Interface Specification, section
+5.4, has passed, which holds for a read whose header the node takes at the
+second ``ring_clk`` edge after the core is out of reset or later. In the
+power-on sequence above the core reset clears ERROR while the registers are
+written, so a 1 read after step 4 comes from the traffic. A ring reset
+leaves ERROR unchanged. After power-up without a core reset, and after a
+scan test, ERROR is unknown until a core reset.
 
 3. Test
 =======
@@ -347,6 +365,38 @@ Netlist         ``recifo_rfd.v``             any    built only
 SPEF            ``recifo_rfd_SS.spef``,      SS, FF built only
                 ``recifo_rfd_FF.spef``
 =============== ============================ ====== ============
+
+Release 1.2 has views of its own, which ``make eco-views`` writes from the
+database of the metal fix into ``build/eco/views`` and which are kept in
+``handoff/eco/`` with the same file names. The abstract and the pin-order
+file equal release 1.1's, because the fix keeps the pins and adds no
+obstruction. The two timing models and the four SDCs differ. The
+following table gives what moved in the models by more than 0.5 ps.
+
+=========================================== =============== ===============
+Arc                                         SS              FF
+=========================================== =============== ===============
+``ring_clk`` minimum period                 +85.9 ps        +37.2 ps
+                                            (1,114.2 ps)
+``ring_in[*]`` setup                        up to +66.2 ps  up to +34.9 ps
+``ring_in_vld``, ``ring_rst_n`` setup       +23.2 ps        +11.7 ps
+``ring_out[*]``, ``ring_out_vld``           up to +5.7 ps   up to +2.9 ps,
+clock to output                                             +16.7 ps at one
+                                                            table point of
+                                                            ``ring_out[4]``
+``ring_clk`` minimum pulse width            up to +3.3 ps   --
+``scan_in[16]`` setup and hold              up to +4.9 ps   up to +2.0 ps
+``axi_rvalid``, ``axi_rid[3]``,             up to +2.6 ps   up to +1.7 ps
+``req_plane[*]`` setup and hold
+=========================================== =============== ===============
+
+The ring inputs now reach ``ring_out[0]`` through the AO22 that joins the
+read term, 23 um from the register, and the ``core_clk`` and ``ring_clk``
+leaves that clock the new flops carry more load, so the registers on them
+are clocked a little later. Every budget of the ring is 4 ns, so the ring
+arcs keep a wide margin. The SDCs' ``ring_clk`` reference register arrives
+0.1 ps later at SS and the ``core_clk`` one 0.01 ps later at FF, and the
+port budgets move by as much.
 
 The views are built in the following order.
 
@@ -749,3 +799,34 @@ layers. The following steps wire up a spare.
 
 The spare check then reports the used spares as connected, which is the
 intended change; each unused group still meets every other item.
+
+6.3 Release 1.2
+---------------
+
+Release 1.2 adds the ERROR register (section 2) with the steps above, on
+the base layers of release 1.1. It uses 22 spares of three groups near the
+fetch unit's landing registers and the ring node: eight cells of group 33
+(the flag's flop and its two gates, and five gates of the read term),
+eleven of group 26 (both synchronizer stages with their inverters, and
+seven gates of the read term) and three NAND2 and NOR2 gates of group 19.
+The Recifo-RFD Design Specification, section 5.6, lists each spare with its
+function and nets. The flag's flop is clocked from the ``core_clk`` leaf of
+``land`` and the synchronizer from the ``ring_clk`` leaf of ``ring_out[0]``.
+These three flops are on no scan chain.
+
+The following table gives the spares left after the fix. The other 66
+groups are unchanged, and each still holds all 15 cells.
+
+========== ========================================================= =====
+Group      Cells left besides the tie cells                          Count
+========== ========================================================= =====
+33         DFFHQNx1, XOR2x1, two INVx2, BUFx2                        5
+26         XOR2x1, BUFx2                                             2
+19         two DFFHQNx1, XOR2x1, AO22x1, AOI22x1, OAI22x1, NAND2x1,  10
+           two INVx2, BUFx2
+Other 66   every cell                                                858
+========== ========================================================= =====
+
+With these groups used, the farthest standard-cell site lies 36 um from a
+full group, beside group 26, against 19.84 um before. A second fix near the
+ring node would take the cells left in groups 19 and 33 first.

@@ -117,7 +117,7 @@ axi_rready     out   1     Read data ready. 1 whenever the block is out of
 axi_rdata      in    256   Read data, byte 0 at bits [7:0]
 axi_rid        in    6     Read ID
 axi_rresp      in    2     Read response. SLVERR (2) and DECERR (3) mark
-                           the tile as bad
+                           the tile as bad and set ERROR (section 5.4)
 axi_rlast      in    1     Ignored, every read is one beat
 ============== ===== ===== =================================================
 
@@ -364,7 +364,8 @@ that the RTL matches bit for bit.
 The configuration registers sit in the ring node on ``ring_clk``. The core
 uses shadow copies that a commit loads (section 5.3). Every register is 32
 bits on the ring. Bits above a register's width read as 0 and are ignored
-when written. Every register resets to 0 on ``ring_rst_n``.
+when written. Every register except ERROR resets to 0 on ``ring_rst_n``.
+ERROR is core state, which only a core reset clears (section 5.4).
 
 ======= ============== ===== ==============================================
 Address Name           Width Description
@@ -382,6 +383,9 @@ Address Name           Width Description
 0x08    CHROMA_STRIDE  12    Distance between chroma tile rows, in 32-byte
                              units
 0x09    DELAY          8     Deblocking delay in luma rows
+0x0E    ERROR          1     Read only, from release 1.2. Bit 0
+                             (READ_ERROR): a read has returned SLVERR or
+                             DECERR since the last core reset
 0x0F    STATUS         2     Read only. Bit 0: a commit handshake is in
                              progress. Bit 1: a further commit is pending
 ======= ============== ===== ==============================================
@@ -443,6 +447,82 @@ written waits until STATUS reads 0 before it writes the next set.
 
 The holding copy is not reset by either reset.
 
+5.4 Read errors
+---------------
+
+The ERROR register at address 0x0E exists from release 1.2. Release 1.1
+reads 0x0E as 0, as it reads any unused address. Bit 0 (READ_ERROR) is 1
+when at least one R beat that the block accepted has returned SLVERR or
+DECERR since the core last left reset, that is, when ``axi_rresp[1]`` was 1
+at an edge where ``axi_rvalid`` and ``axi_rready`` were both 1. Bits 31:1
+read 0, and writes to 0x0E are ignored. Only a core reset clears the bit.
+Reads, writes, commits and ring resets leave it unchanged, so a commit of
+corrected values does not clear it either. STATUS keeps its two bits and
+returns to 0 when a commit has completed (section 5.3), whatever ERROR
+holds.
+
+The bit is held in the core as a flag on ``core_clk``. The flag is set at
+the ``core_clk`` edge that follows the edge at which the error beat is
+transferred. The ring node samples it through two ``ring_clk`` flops that
+have no reset, and a read of 0x0E returns the second of them. Byte 2 of the
+response, which carries bit 0, is loaded into ``ring_out`` at the
+``ring_clk`` edge that takes byte 2 of the read, and carries the second
+flop's value from before that edge. For a read whose header is taken at a
+given edge, byte 2 is loaded two edges later, or later still when cycles
+with ``ring_in_vld`` = 0 fall between the bytes.
+
+A change of the flag therefore reaches the ring within a window of
+``ring_clk`` edges. The following table gives bit 0 of the response, with
+R1 the first rising edge of ``ring_clk`` after the ``core_clk`` edge that
+changes the flag, and R2, R3 and R4 the three edges after R1.
+
+================= =============================================
+Byte 2 loaded at  Bit 0 of the response
+================= =============================================
+R1 or R2          The value before the change
+R3                The value before or the value after the change
+R4 or later       The value after the change
+================= =============================================
+
+At R3 either value can appear, because a change that falls inside the first
+flop's sampling window at R1 may leave the old value in that flop for one
+more edge.
+
+A core reset alone clears the flag at the third ``core_clk`` edge after the
+first edge that samples ``core_rst_n`` low. The reset passes three register
+stages, so with L that first edge (section 6.1), the fetch unit's copy of
+the reset is high after L+2 and the flag is 0 after L+3. This holds for a
+low pulse of any length, one edge included. L+3 is the clearing edge, from
+which R1 is counted. The block is out of reset at H+3, with H the first edge
+that samples ``core_rst_n`` high. H+3 comes after L+3, so the flag is
+already 0 when the core leaves reset, and it stays 0 until an error beat is
+transferred after that. The first ERROR read after the core reset ends
+returns 0 when its byte 2 is loaded at R4 or later, unless an error beat has
+set the flag again since the block left reset. Every read whose header is
+taken at R2 or later has its byte 2 loaded at R4 or later. A read whose
+header is taken in the first ``ring_clk`` cycle after the core leaves reset
+can have byte 2 loaded at R3 and may then return 1.
+
+A ring reset alone leaves ERROR unchanged. ERROR is core state, and the ring
+reset does not reach the flag. The two ``ring_clk`` flops have no reset and
+keep sampling the flag while the node is in reset. The ring reset clears
+the ring-side registers, the byte count and the handshake state (section
+6.2), but not ERROR, which is the exception to the reset rule of section
+5.1. The first read after the ring reset ends, whose header can be taken at
+the second edge that samples ``ring_rst_n`` high, returns the same ERROR as
+a read just before the reset, unless an error beat has been transferred in
+between. When both resets are applied, ERROR follows the core reset.
+
+After power-up without a core reset, the flag and both ``ring_clk`` flops
+are unknown, and ERROR may read 1 until a core reset has cleared the flag
+and the window that follows the clearing edge has passed. A ring reset
+alone does not clear it.
+
+The flag and the two ``ring_clk`` flops are on no scan chain (section 7),
+but they are clocked in the shift mode. The shifted contents of the registers that take
+the R beat and of the core reset stages can set or clear the flag, so ERROR
+is unknown after a scan test until a core reset, as after power-up.
+
 6. Resets
 =========
 
@@ -456,8 +536,9 @@ the block is out of reset, which is at the third rising edge after the
 first edge that samples ``core_rst_n`` high. This holds for a low pulse of
 any length, one edge included. The block then starts with an
 empty request queue, no read outstanding, an empty window buffer, a
-watermark table with no valid entry and no valid configuration, so
-``req_ready`` stays 0 until a commit completes. Watermark broadcasts before
+watermark table with no valid entry, the ERROR flag cleared (section 5.4)
+and no valid configuration, so ``req_ready`` stays 0 until a commit
+completes. Watermark broadcasts before
 the block is out of reset are lost.
 
 A core reset alone leaves the ring side unchanged. Every core reset must be
@@ -478,7 +559,7 @@ drops incoming bytes, and ``ring_out_vld`` is 0 from the cycle after the
 first edge. The first byte is taken at the second edge that samples
 ``ring_rst_n`` high. A ring reset
 clears the registers, the byte count and the handshake state on the ring
-side.
+side. It leaves ERROR unchanged (section 5.4).
 
 ``ring_rst_n`` resets every node of the ring and the ring master together,
 so a packet cut by the reset is dropped and the master starts again with a
@@ -495,4 +576,6 @@ least four times as fast as ``ring_clk``.
 In the shift mode ``scan_en`` is 1 and both clocks run at 200 MHz. The 16
 ``core_clk`` chains differ in length by at most one flop, and chain 16 holds
 the ``ring_clk`` flops alone. Chains invert, because the scan flop drives
-the next stage from its inverted output.
+the next stage from its inverted output. From release 1.2 the ERROR flag
+and its two ``ring_clk`` flops (section 5.4) are on no chain, and a scan
+test does not cover them.

@@ -829,6 +829,105 @@ therefore neither move, resize, remove nor reuse a spare. Their names begin
 with ``spare_`` and the group number, as in ``spare_07_nand1``, and each
 group's tie nets are ``spare_07_lo`` and ``spare_07_hi``.
 
+5.6 Metal fix of release 1.2
+----------------------------
+
+Release 1.2 adds the ERROR register (Recifo-RFD Interface Specification,
+section 5.4) in the metal and via layers of release 1.1 alone. Every cell
+and the fill stay where release 1.1 has them, and the fix is made of 22
+spares from three groups. The ECO stage (``eco/eco.tcl``) finds every
+object by query in release 1.1's final database, wires the spares and
+reroutes the touched nets only.
+
+The fix adds three register bits and one read term. In the fetch unit the
+flag takes its next value from the landing registers and the unit's copy of
+the core reset.
+
+   read_error' = ~core_rst[3] & (read_error | land & land_error)
+
+In the ring node the flag passes two synchronizer stages, and the term is
+joined to the D pin of ``ring_out[0]`` after its hold select.
+
+   ring_out[0]' = D | take & (byte_index == 2) & packet_local &
+   (packet_op == read) & (packet_addr == 0x0E) & error_sync
+
+Here D is the net that drove the pin in release 1.1. A byte for 0x0E drives
+0 there, and ``ring_out`` holds its value when ``take`` is 0, so the term
+carries ``take`` to keep that hold. Every flop of the block drives only
+QN, so a register bit comes as its complement. Pairs of true literals go
+into NAND gates and pairs of complements into NOR gates, and the term
+passes five gates before the AO22 that joins it to D. The synchronizer stages keep the polarity of their RTL
+registers through the group's inverters, so that equivalence pairs them
+directly.
+
+The groups are chosen by distance, measured along x and y, from the logic.
+The core side takes the group nearest the ``land`` register (group 33,
+6.3 um away). The synchronizer takes the nearest group to the ring node's
+registers with both flops and both inverters free (group 26), and each
+gate of the read term takes the nearest free cell of its kind, a NAND2 or
+NOR2 first and then an AOI22 or OAI22 with tied inputs. The following
+table gives each spare used, its function and the nets it joins, as the
+ECO stage logs them (``6_0_eco_spares.txt``). Register outputs are named by
+their register, and inputs not listed stay on the group's tie nets.
+
+================== =================== ========================================= ==========================
+Spare              Function            Inputs                                    Output
+================== =================== ========================================= ==========================
+``spare_33_oai0``  flag or landing     ~land, ~land_error, ``eco_read_error_n``  ``eco_read_error_hold``
+                   error (OAI22)
+``spare_33_ao0``   AND with reset      ~core_rst[3] (buffered copy               ``eco_read_error_next``
+                   (AO22)              ``net5127``), ``eco_read_error_hold``
+``spare_33_dff0``  flag ``read_error`` ``clknet_leaf_156_core_clk``,             ``eco_read_error_n``
+                                       ``eco_read_error_next``
+``spare_26_inv0``  polarity            ``eco_read_error_n``                      ``eco_error_capture_d``
+``spare_26_dff0``  ``error_capture``   ``clknet_leaf_1_ring_clk``,               ``eco_error_capture_n``
+                                       ``eco_error_capture_d``
+``spare_26_inv1``  polarity            ``eco_error_capture_n``                   ``eco_error_sync_d``
+``spare_26_dff1``  ``error_sync``      ``clknet_leaf_1_ring_clk``,               ``eco_error_sync_n``
+                                       ``eco_error_sync_d``
+``spare_33_nor0``  NOR2                ~byte_index[1], ~packet_op[0]             ``eco_read_op``
+``spare_33_nor1``  NOR2                ~packet_local, ~packet_addr[3]            ``eco_read_addr_3``
+``spare_33_aoi0``  NOR2 (AOI22)        ~packet_addr[2], ~packet_addr[1]          ``eco_read_addr_21``
+``spare_33_nand0`` NAND2               ~byte_index[2], ~byte_index[0]            ``eco_read_index_n``
+``spare_33_nand1`` NAND2               ~packet_op[1], ``eco_read_op``            ``eco_read_op_n``
+``spare_26_nand0`` NAND2               ~packet_addr[7], ~packet_addr[6]          ``eco_read_addr_76_n``
+``spare_26_nand1`` NAND2               ~packet_addr[5], ~packet_addr[4]          ``eco_read_addr_54_n``
+``spare_26_aoi0``  NAND2 (AOI22)       ~packet_addr[0], ``eco_read_addr_3``      ``eco_read_addr_30_n``
+``spare_26_oai0``  NAND2 (OAI22)       ``eco_read_addr_21``, take                ``eco_read_addr_take_n``
+``spare_26_nor0``  NOR2                ``eco_read_index_n``, ``eco_read_op_n``   ``eco_read_byte``
+``spare_26_nor1``  NOR2                ``eco_read_addr_76_n``,                   ``eco_read_high``
+                                       ``eco_read_addr_54_n``
+``spare_19_nor0``  NOR2                ``eco_read_addr_30_n``,                   ``eco_read_low``
+                                       ``eco_read_addr_take_n``
+``spare_19_nand0`` NAND2               ``eco_read_byte``, ``eco_read_high``      ``eco_read_select_n``
+``spare_19_nor1``  NOR2                ``eco_read_select_n``,                    ``eco_read_flagged``
+                                       ``eco_error_sync_n``
+``spare_26_ao0``   OR into D (AO22)    ``eco_read_flagged``, ``eco_read_low``,   ``eco_ring_out_0_next``,
+                                       D (``u_cfg.u_ring._0979_``)               D pin of ``ring_out[0]``
+================== =================== ========================================= ==========================
+
+``take`` is the output of the node's acceptance gate (``u_cfg.u_ring._0403_``),
+which the stage finds as the first gate that ``ring_in_vld`` reaches through
+its buffers and checks to be the AND of ``ring_in_vld``, ``ring_rst_n`` and
+the inverted ring reset register. The flag's flop takes the ``core_clk``
+leaf of ``land``, and both synchronizer stages the ``ring_clk`` leaf of
+``ring_out[0]``; the stage checks that each leaf is driven by a tree
+buffer, not a clock gate.
+
+The fix adds, removes, moves and resizes no cell, so its sign-off sets a
+goal of 0 on each of these figures. It joins 49 nets, and its goal on
+rerouted nets is a ceiling of 49: the 22 nets that it creates, the 15
+register outputs and ``take`` net of the read term, the 3 nets of the
+flag's inputs, the 2 clock leaves, release 1.1's D net of ``ring_out[0]``
+and the 6 tie nets of the three groups.
+
+After the fix 66 groups are full. Groups 33 and 26 keep 5 and 2 unused
+cells besides their tie cells, and group 19 keeps 10. The farthest
+standard-cell site now lies 36.05 um from the middle of a full group, at
+(206.1, 66.0) um beside group 26, and 96,225 of 1,654,157 sites lie beyond
+20 um (R17). A later fix near the ring node would use the cells left in
+groups 19 and 33 first.
+
 6. Power
 ========
 

@@ -113,8 +113,9 @@ Each reset is tested alone, in mid-traffic, with an access in the first
 cycle after it ends. One tile in twenty, in every run, is flat at 0, 1023,
 512 or another value, and the memory checks that the reference decoder
 returns the source value in every sample. The following table gives the
-runs, which all pass and take about 6 s together in Verilator
-(``make bench``).
+runs. The runs of release 1.1 all pass and take about 6 s together in
+Verilator (``make bench``). The run record of release 1.2 gives the results
+of ``read_error``.
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +169,11 @@ runs, which all pass and take about 6 s together in Verilator
        warm-up and ``FIGURE lanes N``, and gives the activity for power.
        It measured 750 tiles per 1,000 cycles with three lanes.
      - None
+   * - ``read_error``
+     - SLVERR and DECERR returns, clean traffic, a commit after an error,
+       and a core reset and a ring reset alone in mid-traffic, with ERROR
+       read over the ring (section 3.5).
+     - DR-18, DR-20
 
 The throughput goal is ``LANES``/4 tiles per cycle within 5 %, that is
 ``tiles_per_kcycle`` x 0.4 / ``LANES`` of at least 95, which is 713 tiles
@@ -229,6 +235,64 @@ comes from the slot array, ``+test=basic +seed=1`` stopped at request 261
 with tag f6 instead of 05. With the gaps cut to 0 to 4, the run stopped
 because no pair reached the case.
 
+3.5 Read errors
+---------------
+
+The ``read_error`` run (run list entry ``+test=read_error``) checks the
+ERROR register that release 1.2 adds (Interface Specification, section
+5.4). It holds the following cases.
+
+- An SLVERR return and, after a core reset, a DECERR return. Each must set
+  ERROR.
+- Clean traffic, in which the AXI memory drives random values on
+  ``axi_rresp`` while ``axi_rvalid`` is 0 and returns OKAY on every beat.
+  ERROR must stay 0.
+- A commit of corrected values after an error. STATUS must return to 0
+  while ERROR stays 1.
+- A core reset alone in mid-traffic after an error, with a read of 0x0E
+  whose header is taken in the first ``ring_clk`` cycle after the core
+  leaves reset. The run sweeps 28 such resets, 1 to 16 cycles long, with
+  12 to 33 reads outstanding and the release moved across the ring cycle,
+  and every fourth read is issued one or two ``ring_clk`` edges earlier,
+  so that reads before, inside and after the window all occur. It prints
+  how many of each it checked and fails if one kind is missing.
+- A ring reset alone in mid-traffic after an error, with a read of 0x0E
+  whose header is taken in the first ``ring_clk`` cycle in which the node
+  takes bytes again.
+- Reads of the unused addresses other than 0x0E, which must still read 0.
+
+The checks use port activity alone. The testbench counts the rising edges
+of both clocks as it drives and samples the pins, and takes the edge that
+loaded byte 2 of a response to be the ``ring_clk`` edge after which the
+third byte of the response is on ``ring_out`` with ``ring_out_vld`` = 1.
+For a core reset, L is the first ``core_clk`` edge that samples
+``core_rst_n`` low, L+3 is the clearing edge and R1 is the first
+``ring_clk`` edge after L+3. The core leaves reset at H+3, with H the first
+``core_clk`` edge that samples ``core_rst_n`` high, and the read's header is
+taken at the first ``ring_clk`` edge after H+3, so its byte 2 is loaded at
+R3 at the earliest. It must return 1 when byte 2 was loaded at R1 or R2,
+may return either value when it was loaded at R3 and must return 0 when it
+was loaded at R4 or later. The memory returns
+OKAY from the reset until that read. For a set, the changing edge is the
+``core_clk`` edge after the one at which ``axi_rvalid``, ``axi_rready`` and
+``axi_rresp[1]`` are all 1, and ERROR is read with byte 2 loaded at the
+fourth ``ring_clk`` edge after that edge or later. For a ring reset, the read's header is taken at the second
+``ring_clk`` edge that samples ``ring_rst_n`` high, the first edge at which
+the node takes bytes again (Interface Specification, section 6.2), and the
+read must return 1, the value that ERROR had before the reset.
+
+The ERROR flag and its two synchronizer flops start unknown in the netlist
+runs from random start states and from all ones, so the run reads ERROR
+only after its first core reset and the window that follows it. The
+``config`` run still reads 0x0E among the unused addresses. In release 1.2
+the ERROR check judges that read, and every other read of 0x0E in every
+run, byte by byte.
+
+The new cases were also run on the RTL of release 1.1 and on its final
+netlist (``make eco-cases-on-1.1``). Release 1.1 reads 0x0E as 0, so every
+case that expects ERROR at 1 must fail there. Both runs ended with BENCH
+FAIL and 19 failures (run record R17).
+
 4. Assertions
 =============
 
@@ -262,6 +326,14 @@ Coverage        90 % of RTL lines and of branches over all runs
 Mutants         26 of 30 over all modules, and 14 of 20 in control logic
 Equivalence     The last netlist of each CI flow is proved equal to the RTL
 =============== ============================================================
+
+For release 1.2 the netlist of the metal fix is proved equal to the patched
+RTL, which covers DR-19. Sign-off's equiv check compares it with the
+resynthesized patched RTL and its rtl check with the patched RTL. CI and
+``make signoff`` prove it in two steps with the project's equivalence
+checker, the fixed netlist against the resynthesized netlist and that
+netlist against the patched RTL (``make eco-equivalence``), because a
+direct comparison ended with no answer (run record R17).
 
 A surviving mutant is answered with a better test. Coverage reached 100 %
 of lines (848 of 848) and of branches (289 of 289) in ``signoff run
