@@ -23,7 +23,11 @@ f78b42a. R15 added the spare cells and was made in the working tree of
 commit 190f406, and the release run R16 from a clean checkout of the
 release commit 01b4d9a. From R15 on, the area is the flow's movable and
 fixed cell area after the ECO, spares, taps and macros included (19,303 um2
-for R14 on that basis).
+for R14 on that basis). R17 made the metal fix of release 1.2 on the
+rebuilt layout of release 1.1 in the working tree of commit 018a5cb and
+signed it off at the level ``rfd_eco``; its row gives that level's
+figures, and its area and overflow are release 1.1's, since the fix adds
+no cell.
 
 ===== ================ ========= ========== ========= ========== ===== ========= =========
 Run   Stage reached    WNS (ps)  TNS (ps)   Hold (ps) Overflow   DRC   Area      Commit
@@ -45,6 +49,7 @@ R13   Views, top trial --        --         --        --         --    --       
 R14   Release          +19.0 (2) 0          +8.4 (2)  0          0     19,282    f78b42a
 R15   Sign-off         +20.6 (2) 0          +8.3 (2)  2          0     19,346    190f406
 R16   Release          +17.9 (2) 0          +9.1 (2)  5          0     19,431    01b4d9a
+R17   Metal fix        +17.9 (2) 0          +9.1 (2)  5          0     19,431    018a5cb
 ===== ================ ========= ========== ========= ========== ===== ========= =========
 
 (1) Synthesis' own estimate at LANES = 4.

@@ -15,3 +15,19 @@ rfd,synth_cells,85174
 rfd,throughput_pct,100
 rfd,timed_endpoints,75182
 rfd,wire_length_um,694388
+rfd_eco,bench_lanes,3
+rfd_eco,bench_tiles_per_kcycle,750
+rfd_eco,cell_area_um2,15818
+rfd_eco,core_area_um2,28741.8
+rfd_eco,die_area_um2,29524.5
+rfd_eco,excepted_endpoints,876
+rfd_eco,exceptions,6
+rfd_eco,hold_slack_ns,0.009142
+rfd_eco,max_delays_ns,5.678
+rfd_eco,period_ns,0.678
+rfd_eco,power_mw,188.176
+rfd_eco,setup_slack_ns,0.017901
+rfd_eco,synth_cells,85167
+rfd_eco,throughput_pct,100
+rfd_eco,timed_endpoints,75188
+rfd_eco,wire_length_um,699618
