@@ -180,3 +180,9 @@ eco-regfile-report-%:
 # The patched testbench with coverage and mutants, for CI
 eco-bench-ci: $(ECO_SOURCES)
 	$(SIGNOFF) run signoff/rfd_eco.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco-bench-ci
+
+# Picture of the fix, redrawn by hand after a change and committed
+.PHONY: eco-image
+eco-image:
+	RFD_DEF=$(ECO_FINAL_DEF) RFD_SPARES=$(ECO_SPARES_USED) RFD_NETS=$(ECO_REPORTS)/6_0_eco_nets.txt \
+	  RFD_IMAGE=doc/images/rfd_eco_fix.png $(PYTHON_EXE) scripts/eco_image.py
