@@ -82,9 +82,9 @@ Synthesis cells    85,174       85,174       85,167
 ================== ============ ============ ============
 
 Against release 1.1, the fix adds 782 um of wire. Setup, hold, power and
-cell area did not move. The record of ``rfd`` predates the spare cells, so
-the six more timed endpoints and four more excepted ones are not all the
-fix's. The
+cell area did not move. The six more timed endpoints and four more
+excepted ones are the fix's, as the release run R18 showed with both
+levels signed off on one build. The
 synthesis cells are those of the patched RTL, which sign-off's equiv
 check compares with the fixed layout. The testbench patch was still being
 written while R17 ran, so its bench, coverage and mutant results are those

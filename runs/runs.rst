@@ -27,7 +27,9 @@ for R14 on that basis). R17 made the metal fix of release 1.2 on the
 rebuilt layout of release 1.1 in the working tree of commit 018a5cb and
 signed it off at the level ``rfd_eco``; its row gives that level's
 figures, and its area and overflow are release 1.1's, since the fix adds
-no cell.
+no cell. The release run R18 was made from a clean checkout of the release
+commit 516de09 and signed off both levels; its row gives ``rfd_eco``, and
+its ``rfd`` figures equal R16's.
 
 ===== ================ ========= ========== ========= ========== ===== ========= =========
 Run   Stage reached    WNS (ps)  TNS (ps)   Hold (ps) Overflow   DRC   Area      Commit
@@ -50,6 +52,7 @@ R14   Release          +19.0 (2) 0          +8.4 (2)  0          0     19,282   
 R15   Sign-off         +20.6 (2) 0          +8.3 (2)  2          0     19,346    190f406
 R16   Release          +17.9 (2) 0          +9.1 (2)  5          0     19,431    01b4d9a
 R17   Metal fix        +17.9 (2) 0          +9.1 (2)  5          0     19,431    018a5cb
+R18   Release          +17.9 (2) 0          +9.1 (2)  5          0     19,431    516de09
 ===== ================ ========= ========== ========= ========== ===== ========= =========
 
 (1) Synthesis' own estimate at LANES = 4.
