@@ -20,8 +20,8 @@ too (DR-17). The release 1.2 change, which adds the ERROR register as a
 metal-only fix, gave three more (DR-18 to DR-20).
 
 Covering tests are named by their testbench run. The states of DR-1 to
-DR-17 are those of the runs on commit dc0ef94 and later. The run record of
-release 1.2 gives the results of the runs that cover DR-18 to DR-20. The
+DR-17 are those of the runs on commit dc0ef94 and later, and those of
+DR-18 to DR-20 are those of the release run R18 of release 1.2. The
 following table gives each fault and its state.
 
 .. list-table::
@@ -233,7 +233,7 @@ following table gives each fault and its state.
        Specification, section 5.4).
      - Run ``read_error``, with a commit of corrected values after an
        error, in which STATUS must read 0 while ERROR stays 1.
-     - Fixed in release 1.2
+     - Fixed in release 1.2. Run passes
    * - DR-19
      - The metal fix ORs the read term of 0x0E into the D pin of
        ``ring_out[0]``. That register loads only when ``take`` is 1 and
@@ -246,7 +246,7 @@ following table gives each fault and its state.
        holds when ``take`` is 0, as in the RTL.
      - Equivalence checking of the netlist of the metal fix against the
        patched RTL, in CI and in sign-off.
-     - Fixed in release 1.2
+     - Fixed in release 1.2. Checks pass
    * - DR-20
      - A core reset clears the read-error flag on a ``core_clk`` edge,
        and the ring side takes it through two ``ring_clk`` stages. A clear that falls
@@ -260,4 +260,4 @@ following table gives each fault and its state.
        give either value and the fourth and later give 0.
      - Run ``read_error``, with a read of ERROR in the first ring cycle
        after a core reset.
-     - Fixed in release 1.2
+     - Fixed in release 1.2. Run passes

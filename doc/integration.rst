@@ -13,11 +13,14 @@ edge, where it abuts the MC unit and faces the fabric stop. Its clocks,
 resets, configuration ring and scan ports are on the west edge. Ports and
 protocols are specified in the Recifo-RFD Interface Specification, and the
 structure, floorplan and budgets in the Recifo-RFD Design Specification.
-These notes describe release 1.1, whose views were built by the release
-run R16 from a clean checkout of commit 01b4d9a. The layout now holds spare
-cells (section 6), and its port buffers stand at their pins, so the
-abstract, the timing models and the SDCs are all new. The pin-order file is
-unchanged. The notes give what the block expects of the chip around it.
+These notes describe release 1.2 and the release 1.1 that it is made on.
+Release 1.2 adds the ERROR register (section 2) as a fix in the metal and
+via layers alone (section 6.3), and its views were built by the release run
+R18 from a clean checkout of commit 516de09, which also rebuilt release
+1.1's. The figures of release 1.1 come from its release run R16 (commit
+01b4d9a), whose layout R18 rebuilt with equal views. Release 1.1 brought
+the spare cells (section 6) and the port buffers at their pins. The notes
+give what the block expects of the chip around it.
 
 1. Neighbours
 =============

@@ -10,6 +10,8 @@ Recifo-RFD Releases
 A release is a commit of this repository whose views are handed to the
 chip. Each was signed off by a release run: a fresh clone of the release
 commit, an empty build folder and ``make signoff SIGNOFF_ARGS=--release``.
+From release 1.2 that run signs off both levels, release 1.1 at ``rfd``
+and the metal fix at ``rfd_eco``.
 The run's record in ``runs/`` gives its figures. The repository carries no
 tags, so this list is the record of which commit each release is.
 
@@ -33,6 +35,16 @@ Release   Commit  Run     What changed
                           RTL, constraints, pins and pin order of 1.0.1.
                           The abstract, both Liberty models and all four
                           SDCs are new. The pin-order file is unchanged.
+1.2       516de09 R18     The read-only register ERROR at 0x0E
+                          (Recifo-RFD Interface Specification, section
+                          5.4), made in the metal and via layers alone
+                          with 22 spares on release 1.1's base layers
+                          (Design Specification, section 5.6). The
+                          views are in ``handoff/eco/``. The abstract and
+                          the pin-order file equal release 1.1's, and
+                          both Liberty models and all four SDCs differ.
+                          Release 1.1 is still signed off at ``rfd`` in
+                          the same run.
 ========= ======= ======= ==============================================
 
 Release 1.0's abstract, as the layout tool wrote it, obstructs the whole die
