@@ -116,6 +116,19 @@ release 1.1's layout with the patched synthesis ended with exit 2 after
 229 s, so the check fails on a netlist without the fix. The direct
 comparison stays as ``make eco-equivalence-layout`` and is listed as open.
 
+``make eco-src`` stopped with "does not apply" on a copy of the RTL patch
+whose context line of ``ADDR_DELAY`` no longer matched the frozen RTL, so
+a patch that does not apply stops the build.
+
+Sign-off's draw of mutants picked none of the new lines. As a one-off
+check outside the project's files, 20 mutants of the new lines in the same
+classes (the flag's reset lost or inverted, ``land`` or ``land_error``
+stuck at 1, a stage inverted or stuck, five bits of ``ADDR_ERROR``
+flipped, constant bits of the read value set) were simulated with the
+``read_error`` run on the patched RTL, and the run caught all 20. The one
+mutant that no older run catches, ``land`` stuck at 1, is caught by the
+noise on ``axi_rresp`` while ``axi_rvalid`` is 0.
+
 The patched testbench's ``read_error`` run failed on release 1.1, as it
 must (``make eco-cases-on-1.1``). On the frozen RTL and on release 1.1's
 layout netlist it ended with BENCH FAIL and 19 failures each, the first
