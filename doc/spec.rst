@@ -43,7 +43,10 @@ output buffer that feeds the MC.
 The following table gives the main figures of the block. The targets come
 from the requirements. The measured figures come from the release run R16,
 made from a clean checkout of commit 01b4d9a, except the lane count, which
-the trial synthesis R01 set. Both runs are recorded in ``runs/``.
+the trial synthesis R01 set. Both runs are recorded in ``runs/``. Release
+1.2, a metal fix on the same base layers (section 5.6), kept every figure
+of the table in its release run R18, apart from 1.1 ps less shift setup
+(+1,963.1 ps).
 
 =================== ============================ =========================== =====
 Item                Target                       Measured                    Run
