@@ -27,6 +27,8 @@ $(STAMP_DIR)/%.sha256: FORCE
 include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk
+include rfd4/rfd4.mk
+include tools/throughput.mk
 include tools/checks.mk
 include model/model.mk
 

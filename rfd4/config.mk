@@ -1,0 +1,24 @@
+# ============================================================================
+# config.mk  Flow settings of rfd4, the four-lane derivative
+# ============================================================================
+
+# Every setting of release 1.1 holds unless it is set again below.
+include $(dir $(lastword $(MAKEFILE_LIST)))../flow/config.mk
+
+export RFD4_ROOT := $(RFD_ROOT)/rfd4
+
+export DESIGN_NICKNAME     = rfd4
+export SYNTH_NETLIST_FILES = $(RFD_ROOT)/build/rfd4/synth/recifo_rfd.v
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The outline is fixed from the first synthesis of the derivative: 17,695.0
+# um2 of cells with scan flops and 3,464.4 um2 of macros at 62 % of the
+# core, in a 2:1 die of whole rows.
+export RFD_DIE_WIDTH  = 264.600
+export RFD_DIE_HEIGHT = 132.300
+
+# The register file's band, and the lanes' parse units under the tile buffer
+export POST_MACRO_PLACE_TCL = $(RFD4_ROOT)/regions.tcl
