@@ -31,6 +31,7 @@ UNITS = [
     ("lane0",  "lane 0 (g_lane[0])",                      0x2ca02c, [r"g_lane\[0\]"]),
     ("lane1",  "lane 1 (g_lane[1])",                      0x17becf, [r"g_lane\[1\]"]),
     ("lane2",  "lane 2 (g_lane[2])",                      0x1f5fd0, [r"g_lane\[2\]"]),
+    ("lane3",  "lane 3 (g_lane[3])",                      0x7f7f00, [r"g_lane\[3\]"]),
     ("align",  "aligner (u_align)",                       0xbcbd22, [r"u_align"]),
     ("obuf",   "output registers (u_obuf)",               0xff7f0e, [r"u_obuf"]),
     ("fetch",  "gate, fetch (u_gate u_fetch u_wm u_tbuf)", 0x9467bd,
@@ -46,6 +47,10 @@ FILLER = ("filler", "tap, fill, decap", 0xdadada)
 # and the select lands among the u_obuf cells, so an empty aligner is
 # reported in the legend rather than failed.
 OPTIONAL = {"align"}
+
+# Release 1.x has three lanes, so lane 3 is drawn and listed only where the
+# layout has one.
+PRESENT_ONLY = {"lane3"}
 
 MACRO_COUNT = 14
 MACRO_FILL  = 0xffffff
@@ -182,7 +187,8 @@ for name, legend, _ in (SPARES, OTHER, FILLER):
     print(f"  {legend:42s} {len(boxes[name]):7d}")
 print(f"  {'SRAM macros':42s} {len(macros):7d}")
 
-missing = [legend for name, legend, _, _ in UNITS if not boxes[name] and name not in OPTIONAL]
+missing = [legend for name, legend, _, _ in UNITS
+           if not boxes[name] and name not in OPTIONAL | PRESENT_ONLY]
 if missing:
     fail("no cell of " + ", ".join(missing))
 if len(macros) != MACRO_COUNT:
@@ -240,7 +246,8 @@ text.valign = db.VAlign.VAlignBottom
 text_shapes.insert(text)
 
 # Legend under the die, in as many columns as fit
-entries = [(name, legend, len(boxes[name])) for name, legend, _, _ in UNITS]
+entries = [(name, legend, len(boxes[name])) for name, legend, _, _ in UNITS
+           if boxes[name] or name not in PRESENT_ONLY]
 entries += [(name, legend, len(boxes[name])) for name, legend, _ in (SPARES, OTHER, FILLER)]
 entries.append(("macro", "SRAM macro", len(macros)))
 entries = [(name, f"{legend}  {count:,}" if count else f"{legend}  none")

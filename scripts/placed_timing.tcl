@@ -65,3 +65,15 @@ puts ""
 by_unit $side 2000
 puts ""
 report_checks -path_delay $side -group_path_count 2 -fields {fanout cap slew} -digits 1
+
+# Tile-buffer read to the lanes' tile registers, which has no spare cycle
+set tile_ends [get_pins -quiet -hierarchical {g_lane*.u_lane.u_parse.tile*/D}]
+set tile_starts [get_cells -quiet -hierarchical {u_tbuf.g_macro*}]
+if {[llength $tile_ends] && [llength $tile_starts]} {
+  set worst [lindex [find_timing_paths -path_delay $side -from $tile_starts -to $tile_ends -group_path_count 1] 0]
+  puts ""
+  puts [format "tile read: %d tile-register inputs, worst slack %s %.1f ps" [llength $tile_ends] $side [get_property $worst slack]]
+  report_checks -path_delay $side -from $tile_starts -to $tile_ends -fields {fanout cap slew} -digits 1
+} else {
+  puts "tile read: no tile registers or tile-buffer macros found"
+}
