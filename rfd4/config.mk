@@ -22,3 +22,4 @@ export RFD_DIE_HEIGHT = 132.300
 
 # The register file's band, and the lanes' parse units under the tile buffer
 export POST_MACRO_PLACE_TCL = $(RFD4_ROOT)/regions.tcl
+export MACRO_PLACEMENT_TCL  = $(RFD4_ROOT)/macros.tcl
