@@ -23,3 +23,10 @@ export RFD_DIE_HEIGHT = 132.300
 # The register file's band, and the lanes' parse units under the tile buffer
 export POST_MACRO_PLACE_TCL = $(RFD4_ROOT)/regions.tcl
 export MACRO_PLACEMENT_TCL  = $(RFD4_ROOT)/macros.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The macros' clock pins go onto free core_clk leaves only.
+export POST_CTS_TCL = $(RFD4_ROOT)/post_cts.tcl
