@@ -64,8 +64,14 @@ $(RFD4_RESULTS)/1_2_yosys.v: $(RFD4_SYNTH_NETLIST)
 	rm -f $(RFD4_RESULTS)/[1-6]_*
 	cp $< $@
 
+# Only where the netlist is the derivative's. In the make call of rfd4-synth,
+# and of the equivalence check, it is SYNTH_NETLIST, whose rule in
+# tools/tools.mk would otherwise be replaced by this one, which calls
+# rfd4-synth again without end.
+ifneq ($(SYNTH_DIR),$(RFD4_SYNTH_DIR))
 $(RFD4_SYNTH_NETLIST): $(RFD4_SOURCES)
 	$(MAKE) --no-print-directory rfd4-synth
+endif
 
 STAMP_INPUTS_rfd4_layout = $(sort $(wildcard flow/*.tcl flow/*.mk flow/*.cfg constraints/*.sdc rfd4/*.tcl rfd4/config.mk))
 
@@ -113,3 +119,128 @@ $(RFD4_ECO_DB): $(RFD4_RESULTS)/5_3_fillcell.odb
 rfd4-finish: rfd4-eco
 	$(RFD4_FLOW) finish
 	$(MAKE) -f tools/tools.mk $(RFD4_RESULTS)/6_final.def
+
+# ----------------------------------------------------------------------------
+# Views and checks of the derivative's layout
+# ----------------------------------------------------------------------------
+
+# Each check of release 1.1 again, on the derivative's layout, with its logs
+# under build/rfd4. CI stops at the ECO, whose routed DEF then stands for
+# the final one.
+RFD4_VIEWS         = $(CURDIR)/$(RFD4_DIR)/views
+RFD4_FLOW_CHECKS   = $(CURDIR)/$(RFD4_DIR)/flow_check
+RFD4_CHECKS        = $(RFD4_DIR)/checks
+RFD4_FLOORPLAN_DEF = $(RFD4_RESULTS)/2_1_floorplan.def
+RFD4_GLOBAL_DEF    = $(RFD4_RESULTS)/3_3_place_gp.def
+RFD4_PLACED_DEF    = $(RFD4_RESULTS)/3_place.def
+RFD4_ROUTED_DEF    = $(RFD4_RESULTS)/5_route.def
+RFD4_FINAL_DEF     = $(RFD4_RESULTS)/6_final.def
+RFD4_LAYOUT_DEF    = $(firstword $(wildcard $(RFD4_FINAL_DEF) $(RFD4_ROUTED_DEF)))
+
+RFD4_OWN_CHECKS = rfd4-views-check rfd4-abstract-check-negative rfd4-top-trial rfd4-scan-sim rfd4-xsim \
+                  rfd4-equivalence rfd4-checks rfd4-floorplan-check-negative rfd4-slvt-share rfd4-tile-reach
+
+.PHONY: rfd4-views rfd4-views-write rfd4-flow-check $(RFD4_OWN_CHECKS)
+
+# Hand-off views
+
+rfd4-views: rfd4-finish
+	$(MAKE) --no-print-directory rfd4-views-write
+
+rfd4-views-write:
+	$(MAKE) --no-print-directory views-write VIEWS_DIR=$(RFD4_VIEWS) VIEWS_RESULTS=$(RFD4_RESULTS)
+
+# The flow check reads the derivative's own stage logs and routing report.
+# It writes its SPEF next to the report, so the report is copied out of the
+# flow's tree first.
+rfd4-flow-check:
+	@test -s $(RFD4_ROUTED_DEF) || (echo "flow_check: no $(RFD4_ROUTED_DEF)"; exit 1)
+	rm -rf $(RFD4_FLOW_CHECKS)
+	mkdir -p $(RFD4_FLOW_CHECKS)/reports
+	cp $(RFD4_REPORTS)/5_route_drc.rpt $(RFD4_FLOW_CHECKS)/reports/
+	$(MAKE) --no-print-directory -j 4 $(addprefix rfd4-flow-check-,$(FLOW_CHECKS))
+
+rfd4-flow-check-%:
+	RFD_DEF=$(RFD4_ROUTED_DEF) RFD_LOGS=$(RFD4_LOGS) RFD_REPORTS=$(RFD4_FLOW_CHECKS)/reports \
+	  RFD_MODE=$(word 1,$(subst -, ,$*)) RFD_CORNER=$(word 2,$(subst -, ,$*)) \
+	  openroad -exit -no_splash scripts/flow_check.tcl > $(RFD4_FLOW_CHECKS)/flow_check_$*.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL) |^flow_check" $(RFD4_FLOW_CHECKS)/flow_check_$*.log; exit $$status
+
+rfd4-handoff-timing-%:
+	RFD_VIEWS=$(RFD4_VIEWS) RFD_HANDOFF=$(RFD4_VIEWS) $(HANDOFF_CASE) RFD_FLOW_CHECKS=$(RFD4_FLOW_CHECKS) \
+	  sta -no_splash -exit scripts/handoff_timing.tcl > $(RFD4_VIEWS)/handoff_timing_$*.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL) |^handoff_timing" $(RFD4_VIEWS)/handoff_timing_$*.log; exit $$status
+
+rfd4-views-check:
+	RFD_VIEWS=$(RFD4_VIEWS) sta -threads 4 -no_splash -exit scripts/check_liberty.tcl > $(RFD4_VIEWS)/check_liberty.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|MISMATCH) |^check_liberty" $(RFD4_VIEWS)/check_liberty.log | tail -20; exit $$status
+	$(MAKE) --no-print-directory abstract-check ABSTRACT_LEF=$(RFD4_VIEWS)/recifo_rfd.lef ABSTRACT_DEF=$(RFD4_LAYOUT_DEF) \
+	  ABSTRACT_PIN_ORDER=$(RFD4_VIEWS)/pin_order.cfg ABSTRACT_LOGS=$(RFD4_DIR)/abstract
+	$(MAKE) --no-print-directory rfd4-flow-check
+	$(MAKE) --no-print-directory -j 4 $(addprefix rfd4-handoff-timing-,$(HANDOFF_CASES))
+
+# The derivative has no committed abstract, so the faults are seeded into
+# copies of its built one. The release 1.0 abstract is of the smaller die,
+# and a copy obstructed like it takes its place.
+rfd4-abstract-check-negative:
+	scripts/abstract_check_negative.sh "$(RFD4_LAYOUT_DEF)" $(RFD4_VIEWS)/recifo_rfd.lef $(RFD4_DIR)/abstract/negative covered
+
+# Top-level trial
+
+rfd4-top-trial:
+	$(MAKE) --no-print-directory top-trial TRIAL_LEF=$(RFD4_VIEWS)/recifo_rfd.lef \
+	  TRIAL_LIB=$(RFD4_VIEWS)/recifo_rfd_SS.lib TRIAL_DIR=$(RFD4_DIR)/top_trial
+
+# Scan, reset and equivalence
+
+rfd4-scan-sim:
+	$(MAKE) --no-print-directory scan-sim CHECKS_DIR=$(RFD4_CHECKS) LAYOUT_DEF=$(RFD4_LAYOUT_DEF)
+
+rfd4-xsim: $(RFD4_SOURCES)
+	$(MAKE) --no-print-directory xsim CHECKS_DIR=$(RFD4_CHECKS) RTL_FILES="$(RFD4_RTL_FILES)"
+
+# The synthesis netlist and the layout netlist, each against the patched RTL
+rfd4-equivalence: $(RFD4_SOURCES)
+	$(MAKE) --no-print-directory equivalence CHECKS_DIR=$(RFD4_CHECKS) RTL_FILES="$(RFD4_RTL_FILES)" \
+	  SYNTH_DIR=$(RFD4_SYNTH_DIR) STAMP_DIR=$(RFD4_DIR)/stamps LAYOUT_DEF=$(RFD4_LAYOUT_DEF)
+
+# Floorplan and spares
+
+# The outline is read from the derivative's own settings.
+rfd4-checks:
+	RFD_FLOW_CONFIG=rfd4/config.mk $(MAKE) --no-print-directory floorplan-check FLOORPLAN_DEF=$(RFD4_FLOORPLAN_DEF) \
+	  PLACED_DEF=$(RFD4_PLACED_DEF) SPARE_FINAL_DEF=$(RFD4_LAYOUT_DEF) SPARE_LOGS=$(RFD4_DIR)/spares
+
+# The register-file band, in which the negative test removes the spare
+# groups, is the derivative's own region u_sbrf.
+rfd4-floorplan-check-negative:
+	RFD_SPARE_REGION=u_sbrf scripts/spare_check_negative.sh $(RFD4_PLACED_DEF) $(RFD4_DIR)/spares/negative
+
+rfd4-slvt-share:
+	tclsh scripts/slvt_share.tcl $(RFD4_FINAL_DEF)
+
+# Tile-buffer reach
+
+# 143.8 um is the farthest tile-register load of release 1.1 with its three
+# lanes, measured on its 3_3_place_gp.def, and no load of the four lanes may
+# lie farther out. The second run must fail, to show that the limit is read.
+RFD4_REACH_MAX = 143.8
+
+rfd4-tile-reach:
+	mkdir -p $(RFD4_CHECKS)/tile_reach
+	RFD_DEF=$(RFD4_GLOBAL_DEF) RFD_REACH_MAX=$(RFD4_REACH_MAX) openroad -exit -no_splash scripts/tile_reach.tcl \
+	  > $(RFD4_CHECKS)/tile_reach/reach.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL) |^tile_reach|ERROR|^Error" $(RFD4_CHECKS)/tile_reach/reach.log; exit $$status
+	RFD_DEF=$(RFD4_GLOBAL_DEF) RFD_REACH_MAX=10 openroad -exit -no_splash scripts/tile_reach.tcl \
+	  > $(RFD4_CHECKS)/tile_reach/negative.log 2>&1; \
+	  status=$$?; if [ $$status -eq 1 ] && grep -q "^FAIL tile_reach: .* beyond 10.0 um" $(RFD4_CHECKS)/tile_reach/negative.log; then \
+	    echo "PASS negative tile_reach: failed at a limit of 10 um, as it must"; \
+	  else echo "FAIL negative tile_reach: exit $$status at a limit of 10 um"; tail -3 $(RFD4_CHECKS)/tile_reach/negative.log; exit 1; fi
+
+# With the parasitics of the derivative's sign-off run
+rfd4-regfile-report-%:
+	@test -s $(SIGNOFF_OUT)/rfd4/parasitics/$(SPEF_$*).spef || (echo "no $(SPEF_$*).spef in $(SIGNOFF_OUT)/rfd4"; exit 1)
+	mkdir -p $(RFD4_DIR)/regfile
+	RFD_DEF=$(RFD4_FINAL_DEF) RFD_CORNER=$* RFD_SPEF=$(SIGNOFF_OUT)/rfd4/parasitics/$(SPEF_$*).spef \
+	  openroad -exit -no_splash scripts/regfile_report.tcl > $(RFD4_DIR)/regfile/regfile_$*.log 2>&1; \
+	  status=$$?; sed -n '/^Register file/,$$p' $(RFD4_DIR)/regfile/regfile_$*.log; exit $$status

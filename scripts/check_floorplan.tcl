@@ -3,7 +3,7 @@
 # ============================================================================
 #
 # RFD_FLOORPLAN_DEF=.../2_1_floorplan.def RFD_PLACED_DEF=.../3_place.def
-# openroad -exit scripts/check_floorplan.tcl
+# [RFD_FLOW_CONFIG=rfd4/config.mk] openroad -exit scripts/check_floorplan.tcl
 #
 # Exits 1 on any failed check, and also when a check cannot run.
 
@@ -40,13 +40,22 @@ set top_signal_layer   M7
 # Flow settings
 # ----------------------------------------------------------------------------
 
-if {[catch {
-  set channel [open $root/flow/config.mk]
-  set config [read $channel]
-  close $channel
-} message]} {
-  result settings 0 "flow/config.mk cannot be read: $message"
-  finish
+# A derivative's own settings (RFD_FLOW_CONFIG) are read ahead of those of
+# release 1.1, which it includes and overrides, so that they are found first.
+set configs [list $root/flow/config.mk]
+if {[info exists ::env(RFD_FLOW_CONFIG)] && $::env(RFD_FLOW_CONFIG) ne ""} {
+  set configs [linsert $configs 0 $::env(RFD_FLOW_CONFIG)]
+}
+set config ""
+foreach file $configs {
+  if {[catch {
+    set channel [open $file]
+    append config [read $channel] "\n"
+    close $channel
+  } message]} {
+    result settings 0 "[file tail $file] cannot be read: $message"
+    finish
+  }
 }
 proc setting {config name} {
   if {[regexp -line "^\\s*(?:export\\s+|override\\s+export\\s+)?$name\\s*=\\s*(.*)$" $config -> value]} {
