@@ -201,10 +201,13 @@ abstract-check-negative:
 # A small top around the committed abstract, routed by the flow's router,
 # with a power grid joined to the block, and timed with the SS model.
 # TRIAL_LEF names another abstract, e.g. tests/abstract/recifo_rfd_v1.0.lef.
+# The neighbours are clocked at the latency that the block's SS hand-off
+# SDC gives.
 TRIAL_LEF ?= handoff/recifo_rfd.lef
 TRIAL_LIB ?= handoff/recifo_rfd_SS.lib
+TRIAL_SDC ?= handoff/recifo_rfd_func_SS.sdc
 TRIAL_DIR ?= build/top_trial
-TRIAL_RUN  = RFD_TRIAL_LEF=$(TRIAL_LEF) RFD_TRIAL_LIB=$(TRIAL_LIB) RFD_PIN_ORDER=flow/pin_order.cfg RFD_TRIAL_DIR=$(TRIAL_DIR)
+TRIAL_RUN  = RFD_TRIAL_LEF=$(TRIAL_LEF) RFD_TRIAL_LIB=$(TRIAL_LIB) RFD_TRIAL_SDC=$(TRIAL_SDC) RFD_PIN_ORDER=flow/pin_order.cfg RFD_TRIAL_DIR=$(TRIAL_DIR)
 .PHONY: top-trial
 top-trial:
 	rm -rf $(TRIAL_DIR)

@@ -136,7 +136,8 @@ eco-abstract-check-negative:
 
 eco-top-trial:
 	$(MAKE) --no-print-directory top-trial TRIAL_LEF=$(ECO_HANDOFF)/recifo_rfd.lef \
-	  TRIAL_LIB=$(ECO_HANDOFF)/recifo_rfd_SS.lib TRIAL_DIR=$(ECO_DIR)/top_trial
+	  TRIAL_LIB=$(ECO_HANDOFF)/recifo_rfd_SS.lib TRIAL_SDC=$(ECO_HANDOFF)/recifo_rfd_func_SS.sdc \
+	  TRIAL_DIR=$(ECO_DIR)/top_trial
 
 eco-scan-sim:
 	$(MAKE) --no-print-directory scan-sim CHECKS_DIR=$(ECO_CHECKS) LAYOUT_DEF=$(ECO_FINAL_DEF)

@@ -189,7 +189,8 @@ rfd4-abstract-check-negative:
 
 rfd4-top-trial:
 	$(MAKE) --no-print-directory top-trial TRIAL_LEF=$(RFD4_VIEWS)/recifo_rfd.lef \
-	  TRIAL_LIB=$(RFD4_VIEWS)/recifo_rfd_SS.lib TRIAL_DIR=$(RFD4_DIR)/top_trial
+	  TRIAL_LIB=$(RFD4_VIEWS)/recifo_rfd_SS.lib TRIAL_SDC=$(RFD4_VIEWS)/recifo_rfd_func_SS.sdc \
+	  TRIAL_DIR=$(RFD4_DIR)/top_trial
 
 # Scan, reset and equivalence
 

@@ -5,17 +5,35 @@
 # The top's ports stand for the block's neighbours. Each port budget is the
 # share of its clock's period that the outside uses (Recifo-RFD Integration
 # Notes, section 1.1). It is counted from the mean clock arrival at the
-# block's registers, whose latency at SS the same section gives, as the
-# neighbours are clocked at that arrival. The block's timing model carries
-# the derates of its own timing, so only the top's wires are derated here.
-# Times in ps, loads in fF.
+# block's registers, as the neighbours are clocked at that arrival. The
+# block's timing model carries the derates of its own timing, so only the
+# top's wires are derated here. Times in ps, loads in fF.
 
 set core_period 678
 set ring_period 10000
 
-# Latency of the mean clock arrival at SS: early and late
-set core_latency {286.532 336.994}
-set ring_latency {218.949 251.177}
+# Latency of the mean clock arrival at SS, early and late, as the block's
+# own SS hand-off SDC (RFD_TRIAL_SDC) gives it for each clock
+set handoff [open $::env(RFD_TRIAL_SDC)]
+set clock ""
+foreach line [split [read $handoff] "\n"] {
+  regexp {^# Port budgets on (core_clk|ring_clk)$} $line -> clock
+  if {[regexp {At SS it arrives ([0-9.]+) ps \(early\)$} $line -> early] && $clock ne ""} {
+    set pending $clock
+  } elseif {[info exists pending] && [regexp {^# and ([0-9.]+) ps \(late\)} $line -> late]} {
+    set ${pending}_latency [list $early $late]
+    unset pending
+  }
+}
+close $handoff
+foreach clock {core_clk ring_clk} {
+  if {![info exists ${clock}_latency]} {
+    error "top_trial.sdc: no SS latency of $clock in $::env(RFD_TRIAL_SDC)"
+  }
+}
+set core_latency $core_clk_latency
+set ring_latency $ring_clk_latency
+puts "top_trial.sdc: latency at SS, core_clk $core_latency ps, ring_clk $ring_latency ps"
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
