@@ -30,3 +30,13 @@ export MACRO_PLACEMENT_TCL  = $(RFD4_ROOT)/macros.tcl
 
 # The macros' clock pins go onto free core_clk leaves only.
 export POST_CTS_TCL = $(RFD4_ROOT)/post_cts.tcl
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# The hold repair puts delay cells on the port paths of win_ready and
+# axi_arready, which left the top-level trial +2.5 and +4.2 ps of setup at
+# the block's own latency. A margin of 25 ps lets the ECO take such cells
+# off late paths where hold has room, and repair the rest to it.
+export RFD_ECO_SETUP_MARGIN = 25
