@@ -260,31 +260,37 @@ OWN_FAILED  = $(SIGNOFF_OUT)/own_checks_failed.txt
 SPEF_slow   = SS
 SPEF_fast   = FF
 
-# Both levels: release 1.1 (rfd) and its metal fix, release 1.2 (rfd_eco).
-# The two sign-off runs go one after the other, for their memory.
+# Three levels: release 1.1 (rfd), its metal fix, release 1.2 (rfd_eco),
+# and the four-lane derivative of release 2.0 (rfd4). The sign-off runs go
+# one after the other, for their memory, and rfd4's on four cores, at which
+# its size fits.
 OWN_CHECKS     = views-check abstract-check-negative top-trial scan-sim xsim equivalence checks \
                  floorplan-check-negative slvt-share
 ECO_OWN_CHECKS = eco-views-check eco-abstract-check-negative eco-top-trial eco-scan-sim eco-xsim \
                  eco-equivalence eco-checks eco-spare-check-negative eco-slvt-share eco-cases-on-1.1
+RFD4_SIGNOFF_CHECKS = $(RFD4_OWN_CHECKS) throughput-rfd4 throughput-release11 throughput-negative
 
-# The own checks of the two levels run side by side, each check's output
-# in a log of its own, which is printed when both lists are done.
+# The own checks of the three levels run side by side, each check's output
+# in a log of its own, which is printed when every list is done.
 OWN_LOGS = $(SIGNOFF_OUT)/own
 
-signoff: views eco-views eco-synth
+signoff: views eco-views eco-synth rfd4-views rfd4-synth
 	mkdir -p $(SIGNOFF_OUT) $(OWN_LOGS) && rm -f $(OWN_FAILED) $(OWN_LOGS)/*.log && touch $(OWN_FAILED)
-	for list in "$(OWN_CHECKS)" "$(ECO_OWN_CHECKS)"; do \
+	for list in "$(OWN_CHECKS)" "$(ECO_OWN_CHECKS)" "$(RFD4_SIGNOFF_CHECKS)"; do \
 	  for check in $$list; do \
 	    $(MAKE) --no-print-directory $$check > $(OWN_LOGS)/$$check.log 2>&1 || echo "$$check" >> $(OWN_FAILED); \
 	  done & \
 	done; wait
-	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do echo "== $$check"; cat $(OWN_LOGS)/$$check.log; done
+	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(RFD4_SIGNOFF_CHECKS); do echo "== $$check"; cat $(OWN_LOGS)/$$check.log; done
 	$(SIGNOFF) run $(SIGNOFF_CFG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/rfd || echo "signoff" >> $(OWN_FAILED)
 	for corner in slow fast; do \
 	  $(MAKE) --no-print-directory regfile-report-$$corner || echo "regfile-report-$$corner" >> $(OWN_FAILED); done
 	$(SIGNOFF) run signoff/rfd_eco.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/rfd_eco || echo "signoff-eco" >> $(OWN_FAILED)
 	for corner in slow fast; do \
 	  $(MAKE) --no-print-directory eco-regfile-report-$$corner || echo "eco-regfile-report-$$corner" >> $(OWN_FAILED); done
+	$(SIGNOFF) run signoff/rfd4.toml -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/rfd4 || echo "signoff-rfd4" >> $(OWN_FAILED)
+	for corner in slow fast; do \
+	  $(MAKE) --no-print-directory rfd4-regfile-report-$$corner || echo "rfd4-regfile-report-$$corner" >> $(OWN_FAILED); done
 	@if [ -s $(OWN_FAILED) ]; then echo "failed: $$(tr '\n' ' ' < $(OWN_FAILED))"; exit 1; fi
 	@echo "signoff and own checks passed"
 

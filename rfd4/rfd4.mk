@@ -205,6 +205,25 @@ rfd4-equivalence: $(RFD4_SOURCES)
 	$(MAKE) --no-print-directory equivalence CHECKS_DIR=$(RFD4_CHECKS) RTL_FILES="$(RFD4_RTL_FILES)" \
 	  SYNTH_DIR=$(RFD4_SYNTH_DIR) STAMP_DIR=$(RFD4_DIR)/stamps LAYOUT_DEF=$(RFD4_LAYOUT_DEF)
 
+# CI takes the two proofs one at a time, and the layout netlist from the
+# routed ECO.
+.PHONY: rfd4-equivalence-synth rfd4-equivalence-layout rfd4-bench-ci rfd4-early-check
+rfd4-equivalence-synth: $(RFD4_SOURCES)
+	$(MAKE) --no-print-directory equivalence-synth CHECKS_DIR=$(RFD4_CHECKS) RTL_FILES="$(RFD4_RTL_FILES)" \
+	  SYNTH_DIR=$(RFD4_SYNTH_DIR) STAMP_DIR=$(RFD4_DIR)/stamps
+
+rfd4-equivalence-layout: $(RFD4_SOURCES)
+	$(MAKE) --no-print-directory equivalence-layout CHECKS_DIR=$(RFD4_CHECKS) RTL_FILES="$(RFD4_RTL_FILES)" \
+	  SYNTH_DIR=$(RFD4_SYNTH_DIR) STAMP_DIR=$(RFD4_DIR)/stamps LAYOUT_DEF=$(RFD4_LAYOUT_DEF)
+
+# The frozen testbench on the derivative's RTL, and the early check of its
+# placed layout
+rfd4-bench-ci: $(RFD4_SOURCES)
+	$(SIGNOFF) run signoff/rfd4.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rfd4-bench-ci
+
+rfd4-early-check:
+	$(SIGNOFF) run signoff/rfd4.toml --early $(RFD4_PLACED_DEF) --out $(SIGNOFF_OUT)/rfd4-early
+
 # Floorplan and spares
 
 # The outline is read from the derivative's own settings.

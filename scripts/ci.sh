@@ -29,17 +29,26 @@ step lint lint
 step model-test model-test
 
 # The testbench with coverage and mutants runs beside synthesis and the
-# layout, which use 8 threads, and so does the patched testbench of release
-# 1.2 on the patched RTL. The synthesis netlist's equivalence check starts as
-# soon as the netlist exists.
+# layouts, which use 8 threads, and so do the patched testbench of release
+# 1.2 on the patched RTL, the frozen testbench on the four-lane RTL and the
+# worst-case throughput runs. A synthesis netlist's equivalence check starts
+# as soon as the netlist exists. The layouts run one after the other.
 step eco-src eco-src
+step rfd4-src rfd4-src
 step bench-ci bench-ci &
 step eco-bench-ci eco-bench-ci &
+step rfd4-bench-ci rfd4-bench-ci &
+step throughput-rfd4 throughput-rfd4 &
+step throughput-release11 throughput-release11 &
+step throughput-negative throughput-negative &
 step synth synth
 step equivalence-synth equivalence-synth &
 step eco-synth eco-synth
+step rfd4-synth rfd4-synth
+step rfd4-equivalence-synth rfd4-equivalence-synth &
 step layout finish
 step eco-layout eco-layout
+step rfd4-layout rfd4-eco
 wait
 
 # Checks of the routed layout, side by side. The committed abstract is held
@@ -58,6 +67,8 @@ step top-trial top-trial &
 step eco-equivalence eco-equivalence &
 step eco-checks eco-checks &
 step eco-spare-negative eco-spare-check-negative &
+step rfd4-early rfd4-early-check &
+step rfd4-equivalence-layout rfd4-equivalence-layout &
 wait
 
 # Results
@@ -69,6 +80,10 @@ grep -hE "^rfd eco:" $logs/eco-layout.log
 grep -hE "^(FAIL|PASS) negative " $logs/floorplan-negative.log $logs/eco-spare-negative.log
 grep -hE "^equivalence .*: exit|SIGNOFF" $logs/equivalence-*.log $logs/eco-equivalence.log $logs/early.log \
   $logs/bench-ci.log $logs/eco-bench-ci.log
+grep -HE "^equivalence .*: exit|SIGNOFF" $logs/rfd4-equivalence-*.log $logs/rfd4-early.log $logs/rfd4-bench-ci.log \
+  | sed "s|^$logs/||; s|\.log:|: |"
+grep -hE "^PASS (rfd4|release11|threshold|corrupt_window|drop_beat|empty_span|watchdog|reaches)|^FAIL " \
+  $logs/throughput-*.log | sed "s/^/throughput: /" | cut -c1-160
 grep -hE "^(FAIL|PASS negative) |^(check_abstract|check_abstract_access|check_top_trial):|^PASS slack" \
   $logs/abstract-check.log $logs/abstract-negative.log $logs/top-trial.log
 echo "ci: $(( $(date +%s) - begin )) s in all"
