@@ -24,6 +24,10 @@ export RFD_DIE_HEIGHT = 132.300
 export POST_MACRO_PLACE_TCL = $(RFD4_ROOT)/regions.tcl
 export MACRO_PLACEMENT_TCL  = $(RFD4_ROOT)/macros.tcl
 
+# Core M5 straps at 1.8 um, so that every macro pin channel holds two of
+# each rail
+export PDN_TCL              = $(RFD4_ROOT)/pdn.tcl
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

@@ -8,10 +8,14 @@
 include = "signoff/rfd4.limits.toml"
 design  = "rfd4/design.json"
 
+# A layout built elsewhere can be judged with -D layout=FOLDER.
+[vars]
+layout = "build/flow/results/asap7/rfd4/base"
+
 [files]
 synth = "build/rfd4/synth/recifo_rfd.v"
-def   = "build/flow/results/asap7/rfd4/base/6_final.def"
-gds   = "build/flow/results/asap7/rfd4/base/6_final.gds"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
