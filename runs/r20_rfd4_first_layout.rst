@@ -31,18 +31,19 @@ file. The following table gives the placed figures at SS in the func mode,
 with scan flops, clock gates, the 5 % derate and 20 ps of uncertainty,
 clocks ideal (``scripts/placed_timing.tcl``).
 
-================================ =========== =========== ============= ==========
-Figure                           rfd (R16)   rfd4, free  rfd4, band    rfd4, R20
-================================ =========== =========== ============= ==========
+================================ =========== =========== ============= ============
+Figure                           rfd (R16)   rfd4, free  rfd4, band    rfd4, record
+================================ =========== =========== ============= ============
 Farthest tile-register load (um) 143.8       206.1       64.2          71.2
-Tile-read setup slack (ps)       +316.8      +234.1      +365.0        +360.7
-Worst setup slack (ps)           +17.7       +5.8        +18.8         +17.4
+Tile-read setup slack (ps)       +316.8      +234.1      +365.0        +361.8
+Worst setup slack (ps)           +17.7       +5.8        +18.8         +16.3
 Total negative slack (ps)        0           0           0             0
-================================ =========== =========== ============= ==========
+================================ =========== =========== ============= ============
 
-The last column is the layout of record, after the macro move below. The
+The last column is the layout of record, after the macro move below and the
+grid change of R23. The
 tile read keeps more than half a period, so the lane pipeline needs no
-change and its 13-cycle limit stands. Placed timing is 17.4 ps positive,
+change and its 13-cycle limit stands. Placed timing is 16.3 ps positive,
 well inside the bar of 5 % of the period (-33.9 ps). The worst paths are
 the lanes' transform stages, as at three lanes. The sign-off command's
 early check passed the placed layout (taps on all 124,283 cells).
@@ -60,23 +61,22 @@ offset that its orientation had in release 1.1 (macro 2 one site east,
 macro 3 two sites west). The router then closed with no violation.
 
 The following table gives the flow's own figures along the first routed
-run and along the layout of record, whose clock-tree step was changed after
-the first sign-off (R21).
+run and along the layout of record, whose clock-tree step (R21), ECO
+margin (R22) and grid (R23) were changed after the first sign-off.
 
 =============================== ============== ==============
 Stage, setup / hold (ps)        First routed   Of record
 =============================== ============== ==============
-Clock tree                      +3.7 / +8.8    +11.8 / +9.2
-Global route, after repair      +5.2 / -1.8    +2.5 / +2.7
-ECO, extracted wires            +15.0 / +8.5   +14.1 / +8.8
-Overflow, global route (tracks) 45             55
-Nets touched by the ECO         659            897
+Clock tree                      +3.7 / +8.8    +2.7 / +3.4
+Global route, after repair      +5.2 / -1.8    +2.2 / -1.6
+ECO, extracted wires            +15.0 / +8.5   +23.1 / +5.1
+Overflow, global route (tracks) 45             108
+Nets touched by the ECO         659            5,339
 =============================== ============== ==============
 
-Global routing of the layout of record left 55 tracks of overflow on 54
-gcell edges (5 in release 1.1), half of it among the lanes south of the
-register file (x 120 to 160 um, y 20 to 40 um), where the detailed router
-found room. Both ECO runs routed clean.
+Global routing of the layout of record left 108 tracks of overflow on 108
+gcell edges (5 in release 1.1), where the detailed router found room. Both
+ECO runs routed clean.
 
 Not checked here
 ================

@@ -29,7 +29,15 @@ signed it off at the level ``rfd_eco``; its row gives that level's
 figures, and its area and overflow are release 1.1's, since the fix adds
 no cell. The release run R18 was made from a clean checkout of the release
 commit 516de09 and signed off both levels; its row gives ``rfd_eco``, and
-its ``rfd`` figures equal R16's.
+its ``rfd`` figures equal R16's. R19 to R23 are the four-lane derivative
+``rfd4`` at its own outline, made in the working tree of the commits that
+their records name: R19 its synthesis at LANES = 4, R20 its first
+placement and routing, R21 its first whole sign-off on the first routed
+layout, R22 the sign-off after the clock-tree and ECO changes, and R23 the
+sign-off after the grid change, the first SIGNOFF PASS of ``rfd4``. R19's
+area is the synthesized cell area. R23's is the finished layout's cell
+area less the fill cells (32,976.9 less 9,771.8 um2), and the layouts of
+R20 to R22 were not kept to measure it on that basis.
 
 ===== ================ ========= ========== ========= ========== ===== ========= =========
 Run   Stage reached    WNS (ps)  TNS (ps)   Hold (ps) Overflow   DRC   Area      Commit
@@ -53,9 +61,16 @@ R15   Sign-off         +20.6 (2) 0          +8.3 (2)  2          0     19,346   
 R16   Release          +17.9 (2) 0          +9.1 (2)  5          0     19,431    01b4d9a
 R17   Metal fix        +17.9 (2) 0          +9.1 (2)  5          0     19,431    018a5cb
 R18   Release          +17.9 (2) 0          +9.1 (2)  5          0     19,431    516de09
+R19   Synthesis        -50 (3)   --         --        --         --    19,618    6c6ed27
+R20   ECO, finish      +15.0     0          +8.5      45         0     --        33079cf
+R21   Sign-off         +15.7 (2) 0          +7.4 (2)  45         0     --        33079cf
+R22   Sign-off         +19.2 (2) 0          +8.8 (2)  55         0     --        b883ebc
+R23   Sign-off         +22.1 (2) 0          +5.2 (2)  108        0     23,205    8556bc9
 ===== ================ ========= ========== ========= ========== ===== ========= =========
 
 (1) Synthesis' own estimate at LANES = 4.
 
 (2) Sign-off's timing on extracted wires. The other figures are the flow's
     own at the stage reached.
+
+(3) Synthesis' own estimate of ``rfd4``.

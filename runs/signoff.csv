@@ -15,6 +15,22 @@ rfd,synth_cells,85174
 rfd,throughput_pct,100
 rfd,timed_endpoints,75182
 rfd,wire_length_um,694388
+rfd4,bench_lanes,4
+rfd4,bench_tiles_per_kcycle,1000
+rfd4,cell_area_um2,19593.2
+rfd4,core_area_um2,34153.9
+rfd4,die_area_um2,35006.6
+rfd4,excepted_endpoints,872
+rfd4,exceptions,6
+rfd4,hold_slack_ns,0.005241
+rfd4,max_delays_ns,5.678
+rfd4,period_ns,0.678
+rfd4,power_mw,205.536
+rfd4,setup_slack_ns,0.022062
+rfd4,synth_cells,111783
+rfd4,throughput_pct,100
+rfd4,timed_endpoints,84886
+rfd4,wire_length_um,933218
 rfd_eco,bench_lanes,3
 rfd_eco,bench_tiles_per_kcycle,750
 rfd_eco,cell_area_um2,15818
