@@ -264,3 +264,14 @@ rfd4-regfile-report-%:
 	RFD_DEF=$(RFD4_FINAL_DEF) RFD_CORNER=$* RFD_SPEF=$(SIGNOFF_OUT)/rfd4/parasitics/$(SPEF_$*).spef \
 	  openroad -exit -no_splash scripts/regfile_report.tcl > $(RFD4_DIR)/regfile/regfile_$*.log 2>&1; \
 	  status=$$?; sed -n '/^Register file/,$$p' $(RFD4_DIR)/regfile/regfile_$*.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# Redrawn by hand after a layout change, and committed
+.PHONY: rfd4-images
+rfd4-images:
+	$(PYTHON_EXE) scripts/floorplan_image.py $(RFD4_FINAL_DEF) doc/images/rfd4_floorplan.png
+	QT_QPA_PLATFORM=offscreen RFD_DEF=$(RFD4_FINAL_DEF) RFD_IMAGE=doc/images/rfd4_layout.png RFD_IMAGE_WIDTH=700 \
+	  openroad -exit -no_splash scripts/layout_image.tcl
