@@ -17,11 +17,15 @@ Interface Specification. The interface specification then went through the
 same review, which found four faults in the resets and the commit handshake
 (DR-13 to DR-16). The later use of the spare lane cycle had the same review
 too (DR-17). The release 1.2 change, which adds the ERROR register as a
-metal-only fix, gave three more (DR-18 to DR-20).
+metal-only fix, gave three more (DR-18 to DR-20). The plan of the
+four-lane derivative ``rfd4`` of release 2.0 had the same review, which
+found five faults in its sizing, floorplan, throughput measure, IR
+estimate and outline (DR-21 to DR-25).
 
 Covering tests are named by their testbench run. The states of DR-1 to
 DR-17 are those of the runs on commit dc0ef94 and later, and those of
-DR-18 to DR-20 are those of the release run R18 of release 1.2. The
+DR-18 to DR-20 are those of the release run R18 of release 1.2, and those
+of DR-21 to DR-25 are those of the runs R19 to R22 of ``rfd4``. The
 following table gives each fault and its state.
 
 .. list-table::
@@ -261,3 +265,77 @@ following table gives each fault and its state.
      - Run ``read_error``, with a read of ERROR in the first ring cycle
        after a core reset.
      - Fixed in release 1.2. Run passes
+   * - DR-21
+     - The plan added one lane of 19,700 cells to the frozen 85,174 and
+       expected 106,000 cells. The step from three to four lanes also adds
+       a register-file write port and dispatch, which gives 109,100 to
+       109,800 cells, at the sign-off command's capacity of about 110,000
+       cells on this machine, and about 46 GB of the 48 GB machine. A few
+       hundred cells of repair, or a sign-off stopped for memory, would
+       fail the derivative late.
+     - High
+     - The first step is a trial synthesis of the frozen RTL at four lanes,
+       with its cells by unit, before any layout. The first ``rfd4``
+       sign-off runs alone with its peak memory measured. The function is
+       not cut and the lane count is not lowered.
+     - Run records R19 (111,797 cells by unit) and R21 (peak memory and
+       time of the first whole sign-off).
+     - Closed. 111,797 cells (R19); the first whole sign-off completed at four cores with a peak of 23.1 GB in 47.8 minutes (R21), and R23 in 23.5 GB
+   * - DR-22
+     - The tile-buffer read has no spare cycle, since the row transform
+       took it (R03), and the last sub-block reaches the register file in
+       exactly 13 cycles. At four lanes each read bit drives four tile
+       registers, and a fourth lane placed beside the other three would sit
+       about 48 um farther away. A register on the path would make the
+       limit 14 cycles.
+     - Medium
+     - The four lanes' parse units, which hold the tile registers, share
+       one band under the tile-buffer macros, so that the farthest tile
+       register is no farther than at three lanes (Design Specification,
+       section 9.3). The path's slack is read first at the first
+       placement. The lane pipeline is unchanged.
+     - The first placement's slack on the path and the farthest tile
+       register (R20), and the 13-cycle assertion in every run of the
+       testbench on the derivative's RTL.
+     - Closed. Farthest tile register 71.2 um against 143.8 um at three lanes, tile read +361.8 ps placed (R20) and +236.2 ps routed (R23); the assertion passes in every run
+   * - DR-23
+     - The workload run has aligned requests, a fixed fabric latency of 8
+       cycles in order and no stall. A fetch unit limited to 32 reads
+       outstanding would pass it at about 1,000 tiles per 1,000 cycles,
+       yet at a latency of 40 cycles it gives about 32 / 43, or 744, less
+       than release 1.1. The small bi-predicted requests that the
+       derivative is built for are never measured.
+     - Medium
+     - The workload run stays the figure of record. A worst-case test adds
+       small unaligned bi-predicted requests, a fabric latency of 2 to 40
+       cycles with out-of-order returns, and counts read beats per 1,000
+       cycles. It must reach 950 on the derivative and is also run on
+       release 1.1 (Verification Plan, section 3.6).
+     - ``make throughput-rfd4`` and ``make throughput-release11``.
+     - Closed. 970 read beats per 1,000 cycles on rfd4, 750 on release 1.1
+   * - DR-24
+     - The plan scaled release 1.1's drop of 1.40 % by the power per unit
+       area and got 1.55 %. The worst point is at a window-buffer macro,
+       whose current rises about 1.29 times at one window per cycle, which
+       gives about 1.81 % on VDD and 1.67 % on VSS, with about 1.3 mV left
+       under the 2 % limit.
+     - Low
+     - The plan quotes the estimate from the macros' current, and the grid
+       over the window-buffer macros is planned for it (Design
+       Specification, section 9.6).
+     - The ``rfd4`` sign-off's IR item and its worst point, against the
+       estimate.
+     - Closed in R23: 1.69 % on VDD and 1.19 % on VSS at window-buffer macros, after the core M5 straps went to 1.8 um (R22 read 2.18 % at a channel top)
+   * - DR-25
+     - The plan fixed the outline once the derivative first placed with
+       timing near closure. The die follows the cell area that enters
+       floorplanning, which grows while timing is chased (R01's four-lane
+       area gives 36,860 um\ :sup:`2` of core against the plan's 33,200),
+       and nothing would object.
+     - Low
+     - The derivative's RTL is frozen from its start, so its outline is
+       fixed from its first synthesis, before any layout, and joins the
+       locked limits as a goal on the die area before release 2.0.
+     - The outline's derivation from R19 (Design Specification, section
+       9.2), and the die-area goal in the release run.
+     - Outline derived from R19 and kept through closure. Open until it joins the locked limits

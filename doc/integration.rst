@@ -715,7 +715,11 @@ covers it, and the grid's vias land on M9 inside the obstruction. A router
 that honours the obstructions finds no access to any pin there.
 
 The following table gives the worst block-boundary slack of each interface
-at SS, with the abstract and SS model of release 1.1 (R16). At the inputs
+at SS, with the abstract, SS model and SS hand-off SDC of release 1.1 (R16
+views, trial of R22). The top's neighbours are clocked at the latency that
+the block's SS hand-off SDC gives (section 1.1). Up to R18 the trial held
+the latency of release 1.0's layout, 8.7 ps (early) and 12.8 ps (late)
+after release 1.1's, which took 12.8 ps off every input's setup figure. At the inputs
 it is the slack of the paths from the top's ports to the block's pins,
 against the model's setup and hold; at the outputs, of the paths from the
 block's pins to the top's ports. 28 pins have no path in the model: 25 AXI
@@ -727,25 +731,25 @@ functional mode holds at 0.
 ============ ====== ============ ============ ======================================
 Interface    Side   Setup (ps)   Hold (ps)    Worst pins
 ============ ====== ============ ============ ======================================
-Request      in     +78.0        +59.6        ``req_x[8]``, ``req_y[2]``
-Request      out    +165.6       +205.3       ``req_ready``
-Window       in     +2.9         +76.9        ``win_ready``
-Window       out    +138.4       +96.4        ``win_valid``, ``win_data[369]``
-AXI          in     +8.5         +66.3        ``axi_rdata[172]``, ``axi_rdata[86]``
-AXI          out    +126.7       +129.5       ``axi_rready``, ``axi_araddr[18]``
-Watermarks   in     +0.7         +92.4        ``wm_row[21]``, ``wm_row[18]``
-Core reset   in     +46.6        +83.5        ``core_rst_n``
-Ring         in     +4,952.7     +127.9       ``ring_in_vld``, ``ring_rst_n``
-Ring         out    +5,597.1     +218.2       ``ring_out[2]``, ``ring_out_vld``
-Scan         in     +59.2        +92.1        ``scan_in[2]``, ``scan_in[11]``
-Scan         out    +228.8       +82.0        ``scan_out[0]``, ``scan_out[3]``
+Request      in     +90.8        +51.0        ``req_x[8]``, ``req_y[2]``
+Request      out    +152.8       +214.0       ``req_ready``
+Window       in     +15.7        +68.2        ``win_ready``
+Window       out    +125.6       +105.0       ``win_valid``, ``win_data[369]``
+AXI          in     +21.3        +57.6        ``axi_rdata[172]``, ``axi_rdata[86]``
+AXI          out    +113.9       +138.2       ``axi_rready``, ``axi_araddr[18]``
+Watermarks   in     +13.4        +83.7        ``wm_row[21]``, ``wm_row[18]``
+Core reset   in     +59.4        +74.8        ``core_rst_n``
+Ring         in     +4,999.0     +83.1        ``ring_in_vld``, ``ring_rst_n``
+Ring         out    +5,550.7     +263.0       ``ring_out[2]``, ``ring_out_vld``
+Scan         in     +72.0        +83.4        ``scan_in[2]``, ``scan_in[11]``
+Scan         out    +216.1       +90.6        ``scan_out[0]``, ``scan_out[3]``
 ============ ====== ============ ============ ======================================
 
 The ports sit 24 um from the pins, so these slacks hold the budgets with a
 short top wire. A neighbour's own wire to the block is part of its share.
-The watermark and window inputs keep less than 3 ps at SS (``wm_row[21]``
-and ``win_ready``), so the watermark sources and the MC unit must bring
-those wires to the pins within their shares with little to spare.
+The watermark and window inputs keep the least, 13.4 ps and 15.7 ps at
+SS (``wm_row[21]`` and ``win_ready``), for the watermark sources' and the
+MC unit's wires beyond the trial's.
 
 6. Spare cells
 ==============

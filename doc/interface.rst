@@ -196,9 +196,32 @@ outstanding is a fabric error, and its effect is not specified.
 
 With LANES decompression lanes the block decodes LANES/4 tiles per
 ``core_clk`` cycle when ``axi_arready`` and ``win_ready`` are held at 1 and
-every read returns within the reach of 64 outstanding reads. The block is
-built with LANES = 3, which gives 0.75 tiles per cycle. With LANES = 4 this
-would be one tile, one 256-bit beat, per cycle.
+every read returns within the reach of 64 outstanding reads. Releases 1.1
+and 1.2 are built with LANES = 3, which gives 0.75 tiles per cycle. The
+four-lane derivative ``rfd4`` of release 2.0 decodes one tile, one 256-bit
+beat, per cycle. The following table gives the rates measured on each.
+
+======================================== ============ ============
+Case                                     LANES = 3    LANES = 4
+======================================== ============ ============
+Aligned requests, fabric latency 8,      750          1,000
+in order (tiles per 1,000 cycles)
+Unaligned bi-predicted pairs, latency 2  750          964 to 978
+to 40, out of order (beats per 1,000)
+======================================== ============ ============
+
+The first row is the testbench's workload run, the second the worst-case
+throughput test over seeds 1 to 8 (Recifo-RFD Verification Plan, section
+3.6). In the second case the derivative loses about 3 % of its cycles.
+The block gives read number s the ID s mod 64 and waits while that ID is
+still outstanding (section 2.4), and a probe inside the RTL, which is not
+kept in the project, found every lost cycle of seed 1 waiting there.
+
+Apart from these rates the derivative is release 1.1 at its ports. Its
+ports, pin order, registers, reset behaviour, latencies and scan chains
+follow this document as for release 1.1, and it has no ERROR register
+(address 0x0E reads 0). The MC sees fewer cycles with ``req_ready`` low and
+fewer gaps in ``win_valid``.
 
 The block buffers up to 64 decoded windows and up to 128 returned tiles.
 While ``win_ready`` is held at 0, it therefore keeps issuing reads until 64

@@ -46,7 +46,8 @@ made from a clean checkout of commit 01b4d9a, except the lane count, which
 the trial synthesis R01 set. Both runs are recorded in ``runs/``. Release
 1.2, a metal fix on the same base layers (section 5.6), kept every figure
 of the table in its release run R18, apart from 1.1 ps less shift setup
-(+1,963.1 ps).
+(+1,963.1 ps). The four-lane derivative ``rfd4`` of release 2.0 has its own
+figures in section 9.
 
 =================== ============================ =========================== =====
 Item                Target                       Measured                    Run
@@ -1110,3 +1111,190 @@ Paths                               Setup, SS       Hold, FF
 Register-file writes                +77.2 ps        +11.0 ps
 Register-file reads                 +141.7 ps       +18.6 ps
 =================================== =============== ===============
+
+9. Four-lane derivative
+=======================
+
+The level ``rfd4`` of release 2.0 is the block of release 1.1 with
+``LANES`` = 4, for the cores whose worst case (small bi-predicted blocks
+and no reference cache) needs one tile per cycle. Its RTL is the frozen RTL
+with the lane count changed by a patch on a copy (``rfd4/rtl.patch``), and
+nothing else. Ports, clocks, modes, macros, resets, scan, clock gating,
+constraints and budgets are those of sections 2 to 8. Only its outline,
+its floorplan scripts and the clock-tree step differ, as the following
+sections give.
+
+9.1 Size by unit
+----------------
+
+The derivative's first synthesis (R19) gave 111,797 cells. The following
+table gives the cells and area that entered floorplanning by unit, each
+flop counted as its scan twin, beside the frozen three-lane netlist.
+
+========= ============ =========== ============ ===========
+Unit      Three lanes  um2         Four lanes   um2
+========= ============ =========== ============ ===========
+Lanes           52,566     7,794.7       77,236    11,025.6
+u_sbrf           5,920     1,479.8        8,038     1,668.1
+u_obuf           9,069     1,476.2        8,743     1,436.8
+u_fetch          6,643     1,465.8        6,663     1,462.5
+u_gate           5,338     1,077.6        5,332     1,079.3
+Others           5,638     1,021.3        5,771     1,022.7
+Total           85,174    14,315.4      111,783    17,695.0
+========= ============ =========== ============ ===========
+
+Each lane holds 19,309 cells, about 10 % more than at three lanes, and the
+register file's fourth write port adds 2,118 cells. The count is about
+2,000 cells above the plan's 109,100 to 109,800 and at the sign-off
+command's capacity on this machine, which R21 measured (section 9.7).
+
+9.2 Outline
+-----------
+
+The derivative's RTL is frozen from its start, since only the lane count
+changes, so its outline was fixed from its first synthesis before any
+layout, by the rule of section 5.1 (R19)::
+
+   A_core = (17,695.0 + 3,464.4) / 0.62 = 34,128.0 um2
+   (W - 2.16) x (W/2 - 2.16) >= 34,128.0 um2, W a multiple of 0.54 um
+   W      = 490 x 0.54 = 264.600 um, H = 132.300 um
+   die    = 35,006.6 um2
+   core   = 262.44 x 130.14 um = 34,153.9 um2, 482 rows of 4,860 sites
+   utilization = 21,159.4 / 34,153.9 = 61.95 %
+
+264.060 um, the next smaller width, would give 62.20 %. The die is 18.6 %
+larger than release 1.1's. The outline stays fixed through closure and
+joins the locked limits as a goal on the die area before release 2.0.
+``scripts/outline.tcl`` makes this derivation from a synthesized netlist,
+and gives 243.000 x 121.500 um for the frozen netlist.
+
+9.3 Floorplan
+-------------
+
+The data flow is the U of release 1.1. AXI returns land in the tile buffer
+in the north-east, the lanes take their tiles under it and run west to
+the register file under the window buffer, and the aligner and output
+buffer return north to the window pins. The north band, the pin order and
+the column plan of section 5.2 are unchanged, and the wider core gives
+each of the three gaps between the columns 21.25 um in place of 14.05 um.
+The following table gives the macro row of the layout of record.
+
+============== ==================== ==================== ============ ============
+Group          x (um)               y (um)               Pin channel  Back to back
+============== ==================== ==================== ============ ============
+Window buffer  30.348 to 151.838    97.200 to 125.200    5.84 to      1.79 to
+                                                         6.17 um      2.17 um
+Tile buffer    172.962 to 220.418   91.536 to 125.136    6.11 and     2.22 um
+                                                         5.68 um
+============== ==================== ==================== ============ ============
+
+The column plan put two tile macros at other offsets from the M4 and M5
+tracks than in release 1.1, and the router could not reach their pins
+against the macros' M4 supply bars (R20). Each tile macro is therefore
+moved by whole sites to the offset, modulo 0.432 um, that its orientation
+had in release 1.1 (``rfd4/macros.tcl``). Macro 2 moved one site east and
+macro 3 two sites west, so their channel narrowed to 5.68 um, 1.68 um more
+than the floorplan check asks.
+
+Each read bit of the tile buffer drives the tile register of four lanes in
+the same cycle (section 3.1). The four lanes' parse units, which hold the
+tile registers and the parse loop, are therefore one placement group in a
+band under the tile-buffer macros, 12 um wider than the tile row on either
+side, 1 um under it and as high as 60 % density needs
+(``rfd4/regions.tcl``)::
+
+   height = 2,302 um2 / 0.60 / 71.5 um = 53.7 um
+   band   = x 161.0 to 232.4 um, y 36.8 to 90.5 um
+
+The register file keeps its band of section 5.3, now 1,668 um\ :sup:`2` of
+cells at x 30.3 to 151.8 um and y 65.7 to 96.2 um. The placer puts the rest
+of each lane between the two bands. The farthest tile register lies
+71.2 um from its tile-buffer pin in the layout of record, against 143.8 um
+for the farthest lane of release 1.1 (R20, ``scripts/tile_reach.tcl``).
+
+9.4 Spare cells
+---------------
+
+The spare groups of section 5.5 are placed by the same script from the
+first floorplan. On the wider core the pattern placed 60 groups and 13 were
+added for reach, 73 in all with 1,095 cells, and the farthest
+standard-cell site lies 19.93 um from a full group.
+
+9.5 Paths that grow with the lane count
+---------------------------------------
+
+Three paths of section 8 grow with the lane count. The following table
+gives their budgets and the figures of the layout of record.
+
+=============================== ============================= ====================
+Path                            Budget                        Setup slack at SS
+=============================== ============================= ====================
+Tile-buffer read to the four    One cycle, with the macro's   +361.8 ps placed
+lanes' tile registers           218 ps clock-to-output and    (R20), +236.2 ps
+                                its 10 % derate               routed (R23)
+Register-file write select of   One cycle                     +83.7 ps (R23)
+four ports
+Dispatch over four lanes        One cycle                     +176.9 ps (R23)
+=============================== ============================= ====================
+
+The routed figures come from ``scripts/lane_paths.tcl`` on the layout of
+R23 with the sign-off run's extracted wires. Hold at FF on the same paths
+is +151.0, +29.6 and +51.5 ps.
+
+The hold repair puts delay cells on the port paths of ``win_ready`` and
+``axi_arready``. At the repair margin of release 1.1 (15 ps) they left the
+top-level trial +2.5 ps and +4.2 ps of setup at the block's own latency
+(R22). The ECO of ``rfd4`` repairs to 25 ps and takes delay cells off
+late paths where hold has room, and the trial's worst input then keeps
++27.8 ps (``wm_row[8]``) and its worst output +102.0 ps (``axi_arvalid``)
+in the layout of R23.
+
+9.6 Power and IR drop
+---------------------
+
+At one tile per cycle the lanes, the register file, the aligner and the
+window-buffer macros work a third more often than at 0.75, so power was
+planned near 245 mW at TT (estimate). Static IR drop is set by the macros
+and not by the die's average. The worst point of release 1.1 is a
+window-buffer macro (9.78 mV, 1.40 %), and that macro's current was
+expected to rise about 1.29 times, which gave an estimate of 1.81 % on VDD
+and 1.67 % on VSS there, with about 1.3 mV left under the 2 % limit.
+
+The grid is that of section 6.1 but for the core M5 straps, which are at
+1.8 um in place of 2.7 um (``rfd4/pdn.tcl``). At 2.7 um the pin channels of
+the wider core held one or two straps of a rail, since a macro's halo cuts
+a strap that comes within 1 um of it, and the cells at the top of a channel
+with one VDD strap read 2.18 % (R22). At 1.8 um every channel holds at
+least two straps of each rail. The supply sites of section 6.2 are placed
+on the wider die by the same rule, which gives 21 VDD sites with 570 feed
+points and 18 VSS sites with 480. The following table gives the drop of
+the layout of R23 against the estimate.
+
+===== ================= ================= =============================
+Rail  Estimate          Measured          Worst point
+===== ================= ================= =============================
+VDD   1.81 %            1.69 %            ``u_obuf.g_ram[6]``, (108.5, 111.1) um
+VSS   1.67 %            1.19 %            ``u_obuf.g_ram[8]``, (133.5, 111.1) um
+===== ================= ================= =============================
+
+The layout of R23 draws 205.5 mW at TT on the workload run, of which the
+14 macros take 131.9 mW, against 188.2 mW and 132.1 mW in release
+1.1. Sign-off counts each macro at its Liberty power, which does not follow
+the rate at which it is used, so the macros' share did not rise as the
+plan's 245 mW assumed. Both figures are estimates for the reasons of
+section 6.3. The VDD drop keeps 2.1 mV under the limit for the
+chip's own grid between the bumps and the block's M9.
+
+9.7 Throughput and capacity
+---------------------------
+
+The testbench's workload run gives 1,000 tiles per 1,000 cycles at four
+lanes, against 750 at three. The worst-case test of the Recifo-RFD
+Verification Plan, section 3.6, gives 964 to 978 read beats per 1,000
+cycles over eight seeds, against 749 to 750 on release 1.1. The Recifo-RFD
+Interface Specification, section 2.5, gives what the derivative loses there.
+
+The derivative's 111,797 cells are at the sign-off command's capacity on
+this machine. Its first whole sign-off (R21, four cores) completed in
+47.8 minutes with a peak of 23.1 GB in its own processes, so memory does
+not bound it at four cores.

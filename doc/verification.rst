@@ -293,6 +293,54 @@ netlist (``make eco-cases-on-1.1``). Release 1.1 reads 0x0E as 0, so every
 case that expects ERROR at 1 must fail there. Both runs ended with BENCH
 FAIL and 19 failures (run record R17).
 
+3.6 Four-lane derivative
+------------------------
+
+The derivative ``rfd4`` is judged by the testbench of release 1.1, unchanged,
+on its own RTL. Every run of the run list must pass, and the workload run
+must give at least 950 tiles per 1,000 cycles at four lanes. The sign-off
+command's bench, coverage and mutant checks run on the derivative's RTL as
+on the frozen one.
+
+The workload run can only show the easiest case, with aligned requests and
+a fixed fabric latency of 8 cycles in order. A second testbench top
+(``tests/throughput/rfd_throughput_tb.sv``) measures the case that the
+derivative is built for. It reuses the testbench's AXI memory, MC, port
+checker, ring and watermark drivers, support package and reference model
+unchanged, and drives the following traffic.
+
+- Windows of 16x4 samples (``req_w`` = 0, ``req_h`` = 0) at a ``req_x``
+  that is not a multiple of 4, so that each takes two tiles.
+- Requests in bi-predicted pairs, two different slots of one core in one
+  plane at nearby positions, with the MC's queue kept at 8 requests.
+- Fabric latency drawn from 2 to 40 cycles, returns in any order,
+  ``axi_arready`` held at 1, no error and no malformed tile.
+- ``win_ready`` held at 1 and every watermark at 8191, so that no request
+  waits at the gate.
+
+The figure is the number of read beats (tiles fetched and decoded) per
+1,000 ``core_clk`` cycles over 20,000 cycles that start 500 cycles after
+the first window. Every window is checked against the model as in the main
+testbench. The run fails on a mismatch, a checker error, a watchdog, a span
+with no beat or a log that cannot be read. ``make throughput-rfd4`` requires
+at least 950 on the derivative's RTL, and ``make throughput-release11``
+requires less than 950 on the frozen RTL with every window still correct.
+The following table gives the figures of seed 1.
+
+=========== ======= ================ ==========
+RTL         Lanes   Beats per 1,000  Verdict
+=========== ======= ================ ==========
+rfd4        4       970              pass
+Release 1.1 3       750              short, as required
+=========== ======= ================ ==========
+
+Seeds 2 to 8 gave 964 to 978 on the derivative and 749 to 750 on release
+1.1. ``make throughput-negative`` runs six faulty cases on the derivative's
+RTL, each of which must fail with its own message: a threshold above the
+figure, a corrupted expected window, a beat lost from the scoreboard, an
+empty measured span, a watchdog before the measurement and the release 1.1
+verdict on a run that reaches 950. All six failed.
+
 4. Assertions
 =============
 
@@ -382,7 +430,8 @@ allows.
 ==================
 
 The following scripts cover what sign-off does not measure. Each is seen to
-fail once on a bad input, and a script that cannot run fails.
+fail once on a bad input, and a script that cannot run fails. From release
+2.0 on, ``make signoff`` runs each of them on the ``rfd4`` layout as well.
 
 .. list-table::
    :header-rows: 1
@@ -416,6 +465,17 @@ fail once on a bad input, and a script that cannot run fails.
    * - Register-file report
      - Area, SLVT count and worst slack of the register file, on its read
        paths and its write paths separately.
+     - ``make signoff``
+   * - Worst-case throughput test
+     - Read beats per 1,000 cycles under unaligned bi-predicted requests
+       and out-of-order fabric latency of 2 to 40 cycles, at least 950 on
+       ``rfd4`` and below 950 on release 1.1 (section 3.6), with six
+       negative runs.
+     - CI, ``make signoff``
+   * - Tile reach
+     - The farthest load of a tile-buffer read pin in ``rfd4``'s global
+       placement lies no farther than 143.8 um, the farthest at three lanes,
+       and a run at a limit of 10 um fails.
      - ``make signoff``
 
 The block is one flat level, so no flat timing across a hierarchy is
