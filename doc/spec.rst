@@ -1120,9 +1120,21 @@ The level ``rfd4`` of release 2.0 is the block of release 1.1 with
 and no reference cache) needs one tile per cycle. Its RTL is the frozen RTL
 with the lane count changed by a patch on a copy (``rfd4/rtl.patch``), and
 nothing else. Ports, clocks, modes, macros, resets, scan, clock gating,
-constraints and budgets are those of sections 2 to 8. Only its outline,
-its floorplan scripts and the clock-tree step differ, as the following
-sections give.
+constraints and budgets are those of sections 2 to 8. Its layout takes
+the flow of release 1.1 with the following settings of its own, in
+``rfd4/``, which the sections below derive.
+
+=================== ============================================ ========
+Setting             rfd4                                         Section
+=================== ============================================ ========
+Outline             264.600 x 132.300 um                         9.2
+Lane heads          Parse units of the four lanes in one band    9.3
+                    under the tile-buffer macros
+Tile macros         Moved to release 1.1's track offsets         9.3
+Macro clocks        On free ``core_clk`` leaves only             9.5
+ECO setup margin    25 ps in place of 15 ps                      9.5
+Core M5 straps      1.8 um pitch in place of 2.7 um              9.6
+=================== ============================================ ========
 
 9.1 Size by unit
 ----------------
@@ -1240,6 +1252,12 @@ Dispatch over four lanes        One cycle                     +176.9 ps (R23)
 The routed figures come from ``scripts/lane_paths.tcl`` on the layout of
 R23 with the sign-off run's extracted wires. Hold at FF on the same paths
 is +151.0, +29.6 and +51.5 ps.
+
+The clock-tree step of release 1.1 hangs each macro's clock pins on the
+nearest leaf buffer of the register tree. In ``rfd4`` the nearest leaf of a
+tile macro lay behind a request-queue clock gate, and the layout netlist
+was not equal to the RTL (R21), so the derivative's step takes only leaves
+that reach the ``core_clk`` port through buffers alone.
 
 The hold repair puts delay cells on the port paths of ``win_ready`` and
 ``axi_arready``. At the repair margin of release 1.1 (15 ps) they left the
