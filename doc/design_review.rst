@@ -25,7 +25,7 @@ estimate and outline (DR-21 to DR-25).
 Covering tests are named by their testbench run. The states of DR-1 to
 DR-17 are those of the runs on commit dc0ef94 and later, and those of
 DR-18 to DR-20 are those of the release run R18 of release 1.2, and those
-of DR-21 to DR-25 are those of the runs R19 to R22 of ``rfd4``. The
+of DR-21 to DR-25 are those of the runs R19 to R24 of ``rfd4``. The
 following table gives each fault and its state.
 
 .. list-table::

@@ -34,7 +34,10 @@ its ``rfd`` figures equal R16's. R19 to R23 are the four-lane derivative
 their records name: R19 its synthesis at LANES = 4, R20 its first
 placement and routing, R21 its first whole sign-off on the first routed
 layout, R22 the sign-off after the clock-tree and ECO changes, and R23 the
-sign-off after the grid change, the first SIGNOFF PASS of ``rfd4``. R19's
+sign-off after the grid change, the first SIGNOFF PASS of ``rfd4``. R24
+ran ``make signoff`` of the three levels from a clean checkout of commit
+9429009; its row gives ``rfd4``, and its ``rfd`` and ``rfd_eco`` figures
+equal R18's. R19's
 area is the synthesized cell area. R23's is the finished layout's cell
 area less the fill cells (32,976.9 less 9,771.8 um2), and the layouts of
 R20 to R22 were not kept to measure it on that basis.
@@ -66,6 +69,7 @@ R20   ECO, finish      +15.0     0          +8.5      45         0     --       
 R21   Sign-off         +15.7 (2) 0          +7.4 (2)  45         0     --        33079cf
 R22   Sign-off         +19.2 (2) 0          +8.8 (2)  55         0     --        b883ebc
 R23   Sign-off         +22.1 (2) 0          +5.2 (2)  108        0     23,205    8556bc9
+R24   Sign-off         +22.1 (2) 0          +5.2 (2)  108        0     23,205    9429009
 ===== ================ ========= ========== ========= ========== ===== ========= =========
 
 (1) Synthesis' own estimate at LANES = 4.
