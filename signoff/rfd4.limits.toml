@@ -1,5 +1,5 @@
 # Recifo-RFD, level rfd4: the four-lane derivative of release 2.0, one flat level at its own outline.
-# The limits of level rfd, with the lane count held at the planned 4 and no outline goal until its outline is fixed.
+# The limits of level rfd, with the lane count held at the planned 4 and the outline fixed from its first synthesis.
 # Locked: the implementation's signoff/rfd4.toml includes this file and adds only what follows the implementation.
 
 kind = "block"
@@ -107,3 +107,8 @@ max = 4
 figure = "throughput_pct"
 value = "bench_tiles_per_kcycle * 0.4 / bench_lanes"
 min = 95
+
+# Outline fixed from the first synthesis of the derivative: 264.600 x 132.300 um, from 62 % starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 35006.6
