@@ -106,3 +106,32 @@ throughput-negative: rfd4-src
 	    echo "FAIL $(case) did not fail as expected (status $$status, check: $$verdict)"; failed=1; \
 	  fi;) \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Read latency
+# ----------------------------------------------------------------------------
+
+# A report, not a check: the worst-case figure of each lane count with every
+# read returned a fixed number of cycles after its address, for the fabric
+# latency up to which the 64 outstanding reads keep the lanes busy.
+THROUGHPUT_LATENCIES ?= 20 40 58 60 61 62 64 66 70 78 80 81 82 84 85 90 100 120
+
+.PHONY: throughput-latency
+throughput-latency: rfd4-src
+	rm -rf $(THROUGHPUT_DIR)/latency
+	mkdir -p $(THROUGHPUT_DIR)/latency
+	$(THROUGHPUT_LIST) rfd4/design.json $(THROUGHPUT_BENCH) > $(THROUGHPUT_DIR)/latency/rfd4.f
+	$(THROUGHPUT_LIST) design.json $(THROUGHPUT_BENCH) > $(THROUGHPUT_DIR)/latency/release11.f
+	@failed=0; \
+	$(foreach level,rfd4 release11,$(foreach latency,$(THROUGHPUT_LATENCIES), \
+	  log=$(THROUGHPUT_DIR)/latency/$(level)_$(latency).log; \
+	  $(call throughput_run,$(THROUGHPUT_DIR)/latency/$(level).f,$$log,+min_beats=0 +latency_min=$(latency) +latency_max=$(latency)); \
+	  figure=$$(sed -n 's/^FIGURE worst_beats_per_kcycle //p' $$log); \
+	  peak=$$(sed -n 's/.*peak \([0-9]*\) reads outstanding.*/\1/p' $$log); \
+	  if [ "$$status" -ne 0 ] || [ -z "$$figure" ] || [ -z "$$peak" ]; then \
+	    echo "FAIL $(level) latency $(latency): exit $$status, no figure"; failed=1; \
+	  else \
+	    printf 'latency %-9s %3d cycles: %4d read beats per 1000 cycles, peak %2d reads outstanding\n' \
+	      $(level) $(latency) $$figure $$peak; \
+	  fi;)) \
+	exit $$failed
