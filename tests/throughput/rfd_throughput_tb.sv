@@ -648,6 +648,8 @@ module rfd_throughput_tb;
     memory.rvalid_percent    = 100;
     memory.latency_min       = 2;
     memory.latency_max       = 40;
+    void'($value$plusargs("latency_min=%d", memory.latency_min));
+    void'($value$plusargs("latency_max=%d", memory.latency_max));
     memory.in_order          = 0;
     memory.slow_percent      = 0;
     memory.error_percent     = 0;
