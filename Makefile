@@ -125,6 +125,8 @@ VIEWS_DIR     = $(CURDIR)/build/views
 VIEWS_RESULTS = $(FLOW_RESULTS)
 VIEWS_RUN     = RFD_ROOT=$(CURDIR) RFD_DB=$(VIEWS_RESULTS)/6_final.odb RFD_VIEWS=$(VIEWS_DIR)
 HANDOFF_CASES = func-slow func-fast shift-slow shift-fast
+# The RTL whose port list gives the pin-order file
+PIN_ORDER_RTL ?= rtl/recifo_rfd.sv rtl/rfd_pkg.sv
 HANDOFF_CASE  = RFD_MODE=$(word 1,$(subst -, ,$*)) RFD_CORNER=$(word 2,$(subst -, ,$*))
 
 # The parasitics come first, since the timing models are written on them.
@@ -151,7 +153,7 @@ views-write:
 	    $(VIEWS_DIR)/recifo_rfd_$$corner.lib; done
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/recifo_rfd.gds
 	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/recifo_rfd.v
-	tclsh scripts/pin_order.tcl rtl/recifo_rfd.sv rtl/rfd_pkg.sv > $(VIEWS_DIR)/pin_order.cfg
+	tclsh scripts/pin_order.tcl $(PIN_ORDER_RTL) > $(VIEWS_DIR)/pin_order.cfg
 	$(MAKE) --no-print-directory -j 4 $(addprefix handoff-sdc-,$(HANDOFF_CASES))
 
 handoff-sdc-%:
@@ -238,9 +240,10 @@ images:
 	  openroad -exit -no_splash scripts/layout_image.tcl
 
 # After make top-trial
+TRIAL_IMAGE ?= doc/images/rfd_top_trial.png
 .PHONY: top-trial-image
 top-trial-image:
-	QT_QPA_PLATFORM=offscreen RFD_TRIAL_DIR=$(TRIAL_DIR) RFD_TRIAL_LEF=$(TRIAL_LEF) RFD_IMAGE=doc/images/rfd_top_trial.png \
+	QT_QPA_PLATFORM=offscreen RFD_TRIAL_DIR=$(TRIAL_DIR) RFD_TRIAL_LEF=$(TRIAL_LEF) RFD_IMAGE=$(TRIAL_IMAGE) \
 	  openroad -exit -no_splash scripts/top_trial_image.tcl
 
 # ----------------------------------------------------------------------------

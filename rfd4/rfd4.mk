@@ -128,6 +128,7 @@ rfd4-finish: rfd4-eco
 # under build/rfd4. CI stops at the ECO, whose routed DEF then stands for
 # the final one.
 RFD4_VIEWS         = $(CURDIR)/$(RFD4_DIR)/views
+RFD4_HANDOFF       = handoff/rfd4
 RFD4_FLOW_CHECKS   = $(CURDIR)/$(RFD4_DIR)/flow_check
 RFD4_CHECKS        = $(RFD4_DIR)/checks
 RFD4_FLOORPLAN_DEF = $(RFD4_RESULTS)/2_1_floorplan.def
@@ -147,8 +148,9 @@ RFD4_OWN_CHECKS = rfd4-views-check rfd4-abstract-check-negative rfd4-top-trial r
 rfd4-views: rfd4-finish
 	$(MAKE) --no-print-directory rfd4-views-write
 
-rfd4-views-write:
-	$(MAKE) --no-print-directory views-write VIEWS_DIR=$(RFD4_VIEWS) VIEWS_RESULTS=$(RFD4_RESULTS)
+rfd4-views-write: $(RFD4_SOURCES)
+	$(MAKE) --no-print-directory views-write VIEWS_DIR=$(RFD4_VIEWS) VIEWS_RESULTS=$(RFD4_RESULTS) \
+	  PIN_ORDER_RTL="$(RFD4_SRC)/rtl/recifo_rfd.sv $(RFD4_SRC)/rtl/rfd_pkg.sv"
 
 # The flow check reads the derivative's own stage logs and routing report.
 # It writes its SPEF next to the report, so the report is copied out of the
@@ -179,18 +181,47 @@ rfd4-views-check:
 	$(MAKE) --no-print-directory rfd4-flow-check
 	$(MAKE) --no-print-directory -j 4 $(addprefix rfd4-handoff-timing-,$(HANDOFF_CASES))
 
-# The derivative has no committed abstract, so the faults are seeded into
-# copies of its built one. The release 1.0 abstract is of the smaller die,
-# and a copy obstructed like it takes its place.
+# The faults are seeded into copies of the committed abstract. The release
+# 1.0 abstract is of the smaller die, and a copy obstructed like it takes its
+# place.
+RFD4_ABSTRACT_NEGATIVE_LEF ?= $(RFD4_HANDOFF)/recifo_rfd.lef
 rfd4-abstract-check-negative:
-	scripts/abstract_check_negative.sh "$(RFD4_LAYOUT_DEF)" $(RFD4_VIEWS)/recifo_rfd.lef $(RFD4_DIR)/abstract/negative covered
+	scripts/abstract_check_negative.sh "$(RFD4_LAYOUT_DEF)" $(RFD4_ABSTRACT_NEGATIVE_LEF) $(RFD4_DIR)/abstract/negative covered
+
+# CI stops at the routed ECO: it writes the abstract from that layout, holds
+# it and the committed one against the layout, and runs the negative test on
+# the written one.
+RFD4_CI_ABSTRACT = $(RFD4_DIR)/ci_abstract
+.PHONY: rfd4-abstract-ci
+rfd4-abstract-ci:
+	@test -s $(RFD4_ROUTED_DEF) || (echo "abstract: no $(RFD4_ROUTED_DEF)"; exit 1)
+	rm -rf $(RFD4_CI_ABSTRACT)
+	mkdir -p $(RFD4_CI_ABSTRACT)
+	RFD_DEF=$(RFD4_ROUTED_DEF) RFD_LEF=$(RFD4_CI_ABSTRACT)/recifo_rfd.lef \
+	  openroad -python -exit scripts/abstract_lef.py > $(RFD4_CI_ABSTRACT)/abstract_lef.log 2>&1 \
+	  || (tail -5 $(RFD4_CI_ABSTRACT)/abstract_lef.log; exit 1)
+	status=0; \
+	$(MAKE) --no-print-directory abstract-check ABSTRACT_LEF=$(RFD4_CI_ABSTRACT)/recifo_rfd.lef ABSTRACT_DEF=$(RFD4_ROUTED_DEF) \
+	  ABSTRACT_PIN_ORDER=flow/pin_order.cfg ABSTRACT_LOGS=$(RFD4_CI_ABSTRACT)/written || status=1; \
+	$(MAKE) --no-print-directory abstract-check ABSTRACT_LEF=$(RFD4_HANDOFF)/recifo_rfd.lef ABSTRACT_DEF=$(RFD4_ROUTED_DEF) \
+	  ABSTRACT_PIN_ORDER=flow/pin_order.cfg ABSTRACT_LOGS=$(RFD4_CI_ABSTRACT)/committed || status=1; \
+	$(MAKE) --no-print-directory rfd4-abstract-check-negative RFD4_LAYOUT_DEF=$(RFD4_ROUTED_DEF) \
+	  RFD4_ABSTRACT_NEGATIVE_LEF=$(RFD4_CI_ABSTRACT)/recifo_rfd.lef || status=1; \
+	exit $$status
 
 # Top-level trial
 
+# Around the committed views
+RFD4_TRIAL = TRIAL_LEF=$(RFD4_HANDOFF)/recifo_rfd.lef TRIAL_LIB=$(RFD4_HANDOFF)/recifo_rfd_SS.lib \
+             TRIAL_SDC=$(RFD4_HANDOFF)/recifo_rfd_func_SS.sdc TRIAL_DIR=$(RFD4_DIR)/top_trial
+
+.PHONY: rfd4-top-trial-image
 rfd4-top-trial:
-	$(MAKE) --no-print-directory top-trial TRIAL_LEF=$(RFD4_VIEWS)/recifo_rfd.lef \
-	  TRIAL_LIB=$(RFD4_VIEWS)/recifo_rfd_SS.lib TRIAL_SDC=$(RFD4_VIEWS)/recifo_rfd_func_SS.sdc \
-	  TRIAL_DIR=$(RFD4_DIR)/top_trial
+	$(MAKE) --no-print-directory top-trial $(RFD4_TRIAL)
+
+# After make rfd4-top-trial, redrawn by hand and committed
+rfd4-top-trial-image:
+	$(MAKE) --no-print-directory top-trial-image $(RFD4_TRIAL) TRIAL_IMAGE=doc/images/rfd4_top_trial.png
 
 # Scan, reset and equivalence
 

@@ -1165,3 +1165,26 @@ sources.VSS = [
   ["M9", 225.080, 121.750],
   ["M9", 225.080, 123.350],
 ]
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The views of release 2.0 lie in handoff/rfd4 and equal the ones that make
+# rfd4-views writes from the derivative's final layout. The ports and their
+# order are those of release 1.1, so its pin-order file serves.
+[[rebuilt]]
+committed = "handoff/rfd4/recifo_rfd.lef"
+built     = "build/rfd4/views/recifo_rfd.lef"
+
+[[rebuilt]]
+committed = "handoff/rfd4/recifo_rfd_*.lib"
+built     = "build/rfd4/views/recifo_rfd_*.lib"
+
+[[rebuilt]]
+committed = "handoff/rfd4/recifo_rfd_*.sdc"
+built     = "build/rfd4/views/recifo_rfd_*.sdc"
+
+[[rebuilt]]
+committed = "flow/pin_order.cfg"
+built     = "build/rfd4/views/pin_order.cfg"
