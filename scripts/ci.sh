@@ -53,7 +53,9 @@ wait
 
 # Checks of the routed layout, side by side. The committed abstract is held
 # against this layout, the access check must fail on faulty abstracts, and
-# the top-level trial routes and powers the committed abstract.
+# the top-level trial routes and powers the committed abstract. For rfd4 the
+# abstract is also written from its routed layout and checked, and the
+# negative test runs on that one.
 for check in func-slow func-fast shift-slow shift-fast; do
   step flow-check-$check flow-check-$check &
 done
@@ -69,6 +71,7 @@ step eco-checks eco-checks &
 step eco-spare-negative eco-spare-check-negative &
 step rfd4-early rfd4-early-check &
 step rfd4-equivalence-layout rfd4-equivalence-layout &
+step rfd4-abstract rfd4-abstract-ci &
 wait
 
 # Results
@@ -86,6 +89,7 @@ grep -hE "^PASS (rfd4|release11|threshold|corrupt_window|drop_beat|empty_span|wa
   $logs/throughput-*.log | sed "s/^/throughput: /" | cut -c1-160
 grep -hE "^(FAIL|PASS negative) |^(check_abstract|check_abstract_access|check_top_trial):|^PASS slack" \
   $logs/abstract-check.log $logs/abstract-negative.log $logs/top-trial.log
+grep -hE "^(FAIL|PASS negative) |^(check_abstract|check_abstract_access):" $logs/rfd4-abstract.log | sed "s/^/rfd4-abstract: /"
 echo "ci: $(( $(date +%s) - begin )) s in all"
 if [ -s $logs/failed.txt ]; then
   echo "ci: failed steps: $(tr '\n' ' ' < $logs/failed.txt)"
