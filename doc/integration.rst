@@ -19,8 +19,10 @@ via layers alone (section 6.3), and its views were built by the release run
 R18 from a clean checkout of commit 516de09, which also rebuilt release
 1.1's. The figures of release 1.1 come from its release run R16 (commit
 01b4d9a), whose layout R18 rebuilt with equal views. Release 1.1 brought
-the spare cells (section 6) and the port buffers at their pins. The notes
-give what the block expects of the chip around it.
+the spare cells (section 6) and the port buffers at their pins. Release 2.0
+is the four-lane derivative ``rfd4``, for cores whose worst case needs one
+tile per cycle, and section 7 gives what differs for it from release 1.1.
+The notes give what the block expects of the chip around it.
 
 1. Neighbours
 =============
@@ -129,9 +131,12 @@ port's ARESETn, so that no read is outstanding across a reset of the core.
 The block issues single 32-byte beats with unique IDs, at most 64
 outstanding, and accepts each R beat in the cycle it arrives while the block
 is out of reset. Returns may come in any order. At 0.75 beats per cycle the
-64 outstanding reads keep the lanes busy while the read latency is at most
-85 cycles (64 / 0.75), which is 57.6 ns at 1.475 GHz. Longer latencies
-reduce the throughput in proportion.
+64 outstanding reads keep the lanes busy while the read latency, from the
+cycle in which the fabric accepts an address to the one in which the block
+takes its beat, is at most 82 cycles, which is 55.6 ns at 1.475 GHz
+(section 7.7). Up to release 1.2 this section gave 85 cycles, the ratio
+64 / 0.75, which leaves out the 3 cycles that each ID spends in the block.
+Longer latencies reduce the throughput in proportion.
 
 ``axi_araddr[4:0]``, ``axi_arlen``, ``axi_arsize``, ``axi_arburst``,
 ``axi_arcache`` and ``axi_arprot`` are constant, and ``axi_rlast`` and
@@ -837,3 +842,324 @@ Other 66   every cell                                                858
 With these groups used, the farthest standard-cell site lies 36 um from a
 full group, beside group 26, against 19.84 um before. A second fix near the
 ring node would take the cells left in groups 19 and 33 first.
+
+7. Release 2.0: the four-lane derivative
+========================================
+
+7.1 Releases and views
+----------------------
+
+Release 2.0 is the level ``rfd4``: the block of release 1.1 built with
+``LANES`` = 4, for cores whose worst case needs one tile per cycle
+(Recifo-RFD Design Specification, section 9). Its RTL is the frozen RTL
+with the lane count changed and nothing else, so it has release 1.1's
+ports, protocols, registers, resets, clocks, modes and scan ports. It
+does not have release 1.2's ERROR register, and address 0x0E reads 0 as in
+release 1.1 (section 2). The following table gives which views belong to
+which release.
+
+======= ======= ============================ ================== ================
+Release Level   Views kept in                Pin-order file     Layout
+======= ======= ============================ ================== ================
+1.1     rfd     ``handoff/``                 ``flow/``          243.0 x 121.5 um
+1.2     rfd_eco ``handoff/eco/``             ``flow/``          release 1.1's
+                                                                base layers
+2.0     rfd4    ``handoff/rfd4/``            ``flow/``          264.6 x 132.3 um
+======= ======= ============================ ================== ================
+
+Each folder holds the abstract ``recifo_rfd.lef``, the timing models
+``recifo_rfd_SS.lib`` and ``recifo_rfd_FF.lib`` and the four SDCs
+``recifo_rfd_{func,shift}_{SS,FF}.sdc``, written as in section 5.1 and
+with the same file names. ``make rfd4-views`` writes release 2.0's views
+from its final layout into ``build/rfd4/views``, together with its GDS,
+netlist and SPEF, which are built only and handed over from the release
+run. The pin-order file written from the derivative's RTL equals
+``flow/pin_order.cfg``, which its layout was placed with, so the three
+releases share it. Sign-off's rebuilt check compares each committed view
+of release 2.0, and the pin-order file, with the one just built.
+
+All three releases are the cell ``recifo_rfd``. A chip that holds one
+release in some cores and another in the others must give one of them
+another cell name in every view at its merge.
+
+The views of release 2.0 come from the layout of R23, the first SIGNOFF
+PASS of ``rfd4``. The following sections give what differs from release
+1.1 for the chip around the block. Where they are silent, sections 1 to 6
+hold for release 2.0 as well.
+
+7.2 Outline and pins
+--------------------
+
+The abstract is a CLASS BLOCK macro of 264.600 x 132.300 um with its
+origin at the south-west corner, against 243.000 x 121.500 um for releases
+1.1 and 1.2. Its obstructions follow the rule of section 5.5. The ports,
+their edges, layers, groups and order are those of release 1.1, and the
+pin-order file is the same file. The positions differ, because the
+placer spread the groups along the longer edges. The following table gives
+the groups with the pin centres of the abstract of release 2.0 (R23).
+
+===== =========== ==== ===== ====================== ==============
+Edge  Group       Pins Layer Span (um)              Pitch (um)
+===== =========== ==== ===== ====================== ==============
+North Request     48   M5    x = 2.076 to 8.844     0.144
+North Window      652  M5    x = 30.252 to 151.836  0.144 or 0.192
+North AXI read    267  M5    x = 173.100 to 220.524 0.144 or 0.192
+North AXI address 68   M5    x = 241.788 to 251.436 0.144
+North Watermarks  76   M5    x = 251.580 to 262.380 0.144
+West  Ring        20   M4    y = 81.276 to 72.156   0.48
+West  Core reset  1    M4    y = 68.172             --
+West  Core clock  1    M4    y = 66.156             --
+West  Scan        35   M4    y = 64.140 to 47.820   0.48
+===== =========== ==== ===== ====================== ==============
+
+Against release 1.1, the window group moved 7.2 um east, the AXI read
+group 14.4 um, the AXI address and watermark groups 21.6 um, and the west
+groups 5.4 um north. The request group did not move. The pins' shapes
+are those of section 5.4: counted from the block's edge, 595 of the 1,111
+north pins end within 0.3 um, 331 within 1 um and 185 deeper, at most
+12.503 um; 50 of the 57 west pins end within 0.3 um, 3 within 1 um and 4
+deeper, at most 4.529 um.
+
+7.3 Clocks and port budgets
+---------------------------
+
+The port budgets of section 1.1 are unchanged as shares of the period. The
+clock tree of release 2.0 is larger, so its registers are clocked later,
+and its hand-off SDCs count the budgets from later latencies. The following
+table gives the reference registers and their latencies (R23 views).
+
+====== ======== ===================================================== ======= ======= ==========
+Corner Clock    Register                                              Early   Late    Late, 1.1
+                                                                      (ps)    (ps)    (ps)
+====== ======== ===================================================== ======= ======= ==========
+SS     core_clk ``g_lane[1].u_lane.u_idct.half_data[116]$_DFF_P_``    296.421 345.579 324.226
+SS     ring_clk ``u_cfg.u_ring.chroma_stride[2]$_DFFE_PP_``           213.499 247.177 204.862
+FF     core_clk ``u_gate.g_entry[3].entry[38]$_DFF_P_``               186.475 215.142 184.920
+FF     ring_clk ``u_cfg.u_ring.base[0]$_DFFE_PP_``                    129.482 148.321 127.394
+====== ======== ===================================================== ======= ======= ==========
+
+The neighbours' registers that face the block (the MC unit, the fabric
+stop and the watermark sources) must be clocked at this mean arrival, as
+in section 1.1: 21.4 ps later at SS and 30.2 ps later at FF than for
+release 1.1 on ``core_clk``, and 42.3 ps and 20.9 ps later on
+``ring_clk``. A chip whose tree was balanced to release 1.1 and that does
+not move its neighbours' clocks gives the block's inputs that much more
+setup margin and its outputs that much less, and the reverse for hold. The following table gives the delays of
+the SS hand-off SDCs of release 2.0.
+
+=========== ========== ========= ========= ========== ==========
+Interface   Clock      Share     Input     Output     Input
+                                 delay     delay      delay, 1.1
+                                 (ps)      (ps)       (ps)
+=========== ========== ========= ========= ========== ==========
+Request,    core_clk   40 %      616.779   -74.379    595.426
+window
+AXI, core   core_clk   50 %      684.579   -6.579     663.226
+reset
+Watermarks  core_clk   55 %      718.479   --         697.126
+Ring        ring_clk   40 %      4,247.177 3,752.823  4,204.862
+Scan, bits  core_clk   40 % of   2,345.579 1,654.421  2,324.226
+0 to 15                5.0 ns
+Scan, bit   ring_clk   40 % of   2,247.177 1,752.823  2,204.862
+16                     5.0 ns
+=========== ========== ========= ========= ========== ==========
+
+The minimum delays are the early latency at the inputs and its negative at
+the outputs, as in section 1.1.
+
+7.4 Test
+--------
+
+In the shift mode the block behaves as in section 3, with 17 chains of
+20,182 flops in all, as the scan shift simulation measured them on the
+layout of R23.
+
+============== ======== ======= ===== ============
+Chains         Clock    Port    Flops Pattern out
+                        bits
+============== ======== ======= ===== ============
+0 to 15        core_clk 0 to 15 1,231 Complemented
+16             ring_clk 16      486   True
+============== ======== ======= ===== ============
+
+Every ``core_clk`` chain has odd length, so each leaves a pattern
+complemented. The pattern generator must take the lengths of this table
+and not those of release 1.1, whose chains hold 1,079 or 1,080 flops.
+
+7.5 Power
+---------
+
+The block's grid ends in the M8 and M9 mesh of section 4.1. Its M9
+straps, 2.0 um wide at a pitch of 6.0 um, run from y = 1.071 to
+131.229 um, 43 of VDD centred at x = 6.08 to 258.08 um and 44 of VSS at
+x = 3.08 to 261.08 um. The supply sites follow the rule of section 4.1,
+centred on the wider die, which gives 21 VDD and 18 VSS sites::
+
+   VDD at x = 12.3 + 40i, y = 16.15 + 40j   (i = 0 to 6, j = 0 to 2)
+   VSS at x = 32.3 + 40i, y = 36.15 + 40j   (i = 0 to 5, j = 0 to 2)
+
+Sign-off fed VDD at 570 points on 19 straps and VSS at 480 points on 16
+straps. The following table gives the sign-off figures at TT (0.70 V) in
+the func mode with the workload run's activity, as in section 4.2.
+
+=============== ============================================ =================
+Figure          Release 2.0 (R23)                            Release 1.1 (R16)
+=============== ============================================ =================
+Total power     205.5 mW                                     188.2 mW
+Standard cells  73.6 mW (sequential 31.2, combinational      56.1 mW
+                31.2, clock 11.1 mW)
+SRAM macros, 14 131.9 mW                                     132.1 mW
+Leakage         2.1 mW, of which 1.8 mW in the macros        2.0 mW
+IR drop, VDD    11.85 mV, 1.69 %, at ``u_obuf.g_ram[6]``     9.78 mV, 1.40 %
+IR drop, VSS    8.30 mV, 1.19 %, at ``u_obuf.g_ram[8]``      9.03 mV, 1.29 %
+=============== ============================================ =================
+
+The figures are estimates for the reasons of section 4.2: the macros are
+counted at their Liberty power plus the requirements' figure for IR
+analysis, and the activity comes from a simulation without cell delays.
+The macros' share falls from 70 % to 64 %. Of the 2 % budget of each
+rail, the chip's grid between the bumps and the block's M9 may take
+0.31 % (2.15 mV) on VDD and 0.81 % (5.70 mV) on VSS, against 0.60 % and
+0.71 % for release 1.1. The VDD headroom is the thinner: a chip grid
+designed for release 1.1's 4.22 mV does not fit release 2.0.
+
+7.6 Spare cells
+---------------
+
+Release 2.0 has 73 spare groups of the kind of section 6.1, 1,095 cells,
+named as there. The pattern of section 6.1 placed 60 groups on the wider
+core and 13 more were added for reach, and every standard-cell site lies
+within 19.93 um of the middle of a full group (R23). No spare is used. A
+metal fix follows section 6.2 on release 2.0's final database, with its
+own [frozen] table against that layout.
+
+7.7 Throughput
+--------------
+
+Release 2.0 decodes at most one tile per ``core_clk`` cycle (Recifo-RFD
+Interface Specification, section 2.5), and the MC sees the backpressure of
+section 1.3 only when the fabric or the window interface is slower. The
+testbench's workload run measured 1,000 tiles per 1,000 cycles. The
+worst-case throughput test, with unaligned bi-predicted pairs and fabric
+latencies drawn from 2 to 40 cycles with returns in any order, measured
+970 read beats per 1,000 cycles on seed 1 and 964 to 978 over seeds 1 to
+8 (Recifo-RFD Verification Plan, section 3.6). The loss comes from the
+IDs, which the block issues in rotation and holds back while the next one
+is still outstanding.
+
+The block has 64 IDs, and each spends 3 cycles in the block between the
+cycle in which the block takes its beat and the cycle in which the fabric
+accepts the next address with that ID. With a fixed latency L, counted
+from the cycle in which the fabric accepts an address to the one in which
+the block takes its beat, the block therefore issues at most 64 / (L + 3)
+reads per cycle. ``make throughput-latency`` runs the worst-case test with
+every read returned after a fixed latency, and gave the following figures
+in beats per 1,000 cycles.
+
+============= =========== ===========
+Latency L     Release 2.0 Release 1.1
+(cycles)
+============= =========== ===========
+21            1,000       750
+41            1,000       750
+59            1,000       750
+61            1,000       750
+62            984         750
+63            969         750
+65            941         750
+71            865         750
+81            762         752
+82            753         753
+83            744         744
+86            719         719
+101           616         616
+============= =========== ===========
+
+The test's fabric model presents a beat in the cycle after its latency
+has run, so L is the model's setting plus one.
+
+Four lanes stay busy while the fabric's latency is at most 61 cycles,
+41.4 ns at 1.475 GHz, and three lanes while it is at most 82 cycles,
+55.6 ns. Beyond it both fall as 64 / (L + 3). The fabric team must keep
+the read latency of a core with release 2.0 under 41.4 ns, or accept the
+loss of the formula. Section 1.4 gave 85 cycles for three lanes from the
+ratio 64 / 0.75 alone, which leaves out the 3 cycles in the block.
+
+7.8 Checks of the views
+-----------------------
+
+The checks of section 5.2 and the top-level trial of section 5.6 run on
+release 2.0's views as on release 1.1's (``make rfd4-views-check``,
+``make rfd4-abstract-check-negative`` and ``make rfd4-top-trial``), and
+passed on the views of R23. The following table gives the model check.
+The pessimistic figures are setup and hold at ``axi_arready``, setup at
+``ring_in[0]`` and ``ring_in[7]`` and, at SS, hold at ``win_ready``.
+
+========================= =========================== ===========================
+Item                      SS, R23                     FF, R23
+========================= =========================== ===========================
+Ports                     1,168 in model and netlist, 1,168 in model and netlist,
+                          1,140 timed in both         1,140 timed in both
+Clock-to-output           within 0.84 ps              within 0.68 ps
+Most optimistic figure    0.23 ps                     0.15 ps
+Pessimistic beyond 2.0 ps 7 figures, at most 7.49 ps  6 figures, at most 4.68 ps
+========================= =========================== ===========================
+
+The abstract check passed all its items on the abstract of release 2.0:
+264.600 x 132.300 um, 1,170 pins, the 1,168 signal pins on their edges in
+the order of ``flow/pin_order.cfg``, and the 7 items of the access check.
+The negative test fails the check on a copy of the committed abstract that
+is obstructed like release 1.0's, on clearance and edge_access alone, and
+on a copy with the seeded faults of section 5.2, on full_layers,
+metal_covered and supply_access alone. Release 1.0's own abstract is of
+the smaller die and cannot be held against this layout. The hand-off
+netlist, SPEF and SDC, timed afresh, gave the following slacks.
+
+===== ====== ===== ============ =========== ==========
+Mode  Corner Check Hand-off     Flow check  Difference
+===== ====== ===== ============ =========== ==========
+func  SS     setup +26.69 ps    +26.7 ps    -0.01 ps
+shift SS     setup +1,233.49 ps +1,233.5 ps -0.01 ps
+func  FF     hold  +5.24 ps     +5.2 ps     +0.04 ps
+shift FF     hold  +5.24 ps     +5.2 ps     +0.04 ps
+===== ====== ===== ============ =========== ==========
+
+As for release 1.1, these sessions hold ``scan_en`` at 1 on the scan
+flops' SE pins and sign-off holds it on the port, so their shift setup
+differs from sign-off's +1,967.0 ps, and their functional setup from
+sign-off's +22.1 ps; sign-off is the figure of record. All names in the
+SDCs matched, and no endpoint was unconstrained.
+
+The top-level trial of section 5.6 built a die of 312.6 x 180.3 um around
+the committed abstract of release 2.0 with its SS model and SS hand-off
+SDC, and passed every item: 1,168 of 1,168 signal pins joined to their
+ports, no router violation, no routing shape in an obstruction, each rail
+one piece with its block pin shapes (43 of VDD, 44 of VSS), and no
+interface figure below zero. The neighbours are clocked at the latency of
+the SS hand-off SDC of release 2.0 (section 7.3). The following table gives
+the worst slack of each interface at SS.
+
+============ ====== ============ ============ ======================================
+Interface    Side   Setup (ps)   Hold (ps)    Worst pins
+============ ====== ============ ============ ======================================
+Request      in     +57.0        +49.5        ``req_h[0]``, ``req_tag[7]``
+Request      out    +123.0       +244.7       ``req_ready``
+Window       in     +51.0        +64.1        ``win_ready``
+Window       out    +140.3       +128.9       ``win_valid``, ``win_data[443]``
+AXI          in     +29.3        +62.7        ``axi_rdata[165]``, ``axi_arready``
+AXI          out    +102.0       +157.7       ``axi_arvalid``, ``axi_araddr[6]``
+Watermarks   in     +27.8        +64.4        ``wm_row[8]``, ``wm_row[24]``
+Core reset   in     +70.6        +60.1        ``core_rst_n``
+Ring         in     +5,023.9     +86.2        ``ring_rst_n``
+Ring         out    +5,568.9     +150.0       ``ring_out[4]``, ``ring_out_vld``
+Scan         in     +65.7        +45.9        ``scan_in[1]``, ``scan_in[5]``
+Scan         out    +224.5       +125.9       ``scan_out[1]``, ``scan_out[16]``
+============ ====== ============ ============ ======================================
+
+The worst input keeps +27.8 ps at ``wm_row[8]`` and the worst output
++102.0 ps at ``axi_arvalid``, against +13.4 ps and +113.9 ps for release
+1.1. The same 28 pins as in section 5.6 have no path in the model.
+
+.. image:: images/rfd4_top_trial.png
+   :width: 600
+   :alt: Top-level trial around the abstract of release 2.0: the block, its pins and the top's grid
