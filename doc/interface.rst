@@ -217,6 +217,14 @@ The block gives read number s the ID s mod 64 and waits while that ID is
 still outstanding (section 2.4), and a probe inside the RTL, which is not
 kept in the project, found every lost cycle of seed 1 waiting there.
 
+The reach of the 64 IDs bounds the rate as well. Each ID spends 3 cycles
+in the block between the cycle in which the block takes its beat and the
+cycle in which the fabric accepts the next address with it, so with a
+read latency of L cycles, from the address handshake to the beat's, the
+block issues at most 64 / (L + 3) reads per cycle. Four lanes stay busy up
+to L = 61 and three lanes up to L = 82, as the worst-case test measured at
+fixed latencies (Recifo-RFD Integration Notes, section 7.7).
+
 Apart from these rates the derivative is release 1.1 at its ports. Its
 ports, pin order, registers, reset behaviour, latencies and scan chains
 follow this document as for release 1.1, and it has no ERROR register

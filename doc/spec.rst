@@ -1316,3 +1316,42 @@ The derivative's 111,797 cells are at the sign-off command's capacity on
 this machine. Its first whole sign-off (R21, four cores) completed in
 47.8 minutes with a peak of 23.1 GB in its own processes, so memory does
 not bound it at four cores.
+
+9.8 Findings of the release layout
+----------------------------------
+
+Two findings of the layout of R23, which is the layout of release 2.0,
+are kept open and were not changed for the release.
+
+Global routing ended with 108 tracks of overflow on 108 gcell edges, after
+five extra rounds that took it down from 20,583 tracks at the first
+routes, and the detailed router then routed without a violation. By layer
+the overflow is 14 tracks on M2, 24 on M3, 23 on M4, 13 on M5, 29 on M6
+and 5 on M7, 66 on the horizontal layers and 42 on the vertical ones. The
+congestion report of the global route lists 104 places with those 108
+tracks, in two regions and a scatter.
+
+=================== ================================ ====== ============= ======================
+Region              Place (um)                       Places Direction     Nets
+=================== ================================ ====== ============= ======================
+South middle        x 126.5 to 163.6, y 18.8 to 39.9 48, 50 horizontal    unpack logic of lanes
+                                                     tracks               0 and 1, buffers
+Under the window    x 62.7 to 98.0, y 65.0 to 74.7   39, 41 vertical      output buffer, register
+buffer                                               tracks               file, buffers
+Elsewhere           single places                    17     16 horizontal mostly output buffer
+=================== ================================ ====== ============= ======================
+
+The tightest place is (150.5, 36.5) to (152.8, 38.8) um, at 104 % of what
+detailed routing can fill, and 0.1 % of the die is above 100 %. The second
+region is the south edge of the register-file band, under window-buffer
+macros 2 to 5, where the output buffer's nets cross the band. The
+overflow was 55 tracks with the core M5 straps at 2.7 um (R22) and rose to
+108 with the straps at 1.8 um (R23).
+
+The routed wire length is 933,218 um, against 694,388 um for release 1.1
+and 699,618 um for release 1.2 (the sign-off record of each level,
+``runs/signoff.csv``): 34 % more
+than release 1.1 for 18.6 % more die. The floorplan picture shows the cells
+of lane 1 in three separate pieces and those of lane 3 around lane 2. Wire
+length is the first place to recover power in a later layout of the
+derivative. Its cause has not been studied.

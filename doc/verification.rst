@@ -341,6 +341,15 @@ figure, a corrupted expected window, a beat lost from the scoreboard, an
 empty measured span, a watchdog before the measurement and the release 1.1
 verdict on a run that reaches 950. All six failed.
 
+``make throughput-latency`` is a report and not a check. It runs the same
+test on both RTLs with every read returned after a fixed latency
+(plusargs ``latency_min`` and ``latency_max``), at 18 settings from 20 to
+120 cycles, and prints the figure and the peak of outstanding reads of
+each; a run that ends without a figure fails it. The four-lane RTL kept
+1,000 beats per 1,000 cycles up to a setting of 60 cycles and release 1.1
+kept 750 up to 81, and beyond both fell as 64 / (setting + 4). The
+Recifo-RFD Integration Notes, section 7.7, give the table for the fabric.
+
 4. Assertions
 =============
 
