@@ -1348,10 +1348,9 @@ macros 2 to 5, where the output buffer's nets cross the band. The
 overflow was 55 tracks with the core M5 straps at 2.7 um (R22) and rose to
 108 with the straps at 1.8 um (R23).
 
-The routed wire length is 933,218 um, against 694,388 um for release 1.1
-and 699,618 um for release 1.2 (the sign-off record of each level,
-``runs/signoff.csv``): 34 % more
-than release 1.1 for 18.6 % more die. The floorplan picture shows the cells
+The routed wire length is 933,218 um, against 698,836 um for release 1.1
+and 699,618 um for release 1.2 (release run R18): 33.5 % more than
+release 1.1 for 18.6 % more die. The floorplan picture shows the cells
 of lane 1 in three separate pieces and those of lane 3 around lane 2. Wire
 length is the first place to recover power in a later layout of the
 derivative. Its cause has not been studied.
