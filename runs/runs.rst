@@ -37,7 +37,10 @@ layout, R22 the sign-off after the clock-tree and ECO changes, and R23 the
 sign-off after the grid change, the first SIGNOFF PASS of ``rfd4``. R24
 ran ``make signoff`` of the three levels from a clean checkout of commit
 9429009; its row gives ``rfd4``, and its ``rfd`` and ``rfd_eco`` figures
-equal R18's. R19's
+equal R18's. The release run R25 was made from a clean checkout of the
+release commit 8c1206b with the lock beside it and signed off the three
+levels with the release bars; its row gives ``rfd4``, and its ``rfd`` and
+``rfd_eco`` figures equal R18's. R19's
 area is the synthesized cell area. R23's is the finished layout's cell
 area less the fill cells (32,976.9 less 9,771.8 um2), and the layouts of
 R20 to R22 were not kept to measure it on that basis.
@@ -70,6 +73,7 @@ R21   Sign-off         +15.7 (2) 0          +7.4 (2)  45         0     --       
 R22   Sign-off         +19.2 (2) 0          +8.8 (2)  55         0     --        b883ebc
 R23   Sign-off         +22.1 (2) 0          +5.2 (2)  108        0     23,205    8556bc9
 R24   Sign-off         +22.1 (2) 0          +5.2 (2)  108        0     23,205    9429009
+R25   Release          +22.1 (2) 0          +5.2 (2)  108        0     23,205    8c1206b
 ===== ================ ========= ========== ========= ========== ===== ========= =========
 
 (1) Synthesis' own estimate at LANES = 4.
