@@ -11,7 +11,8 @@ A release is a commit of this repository whose views are handed to the
 chip. Each was signed off by a release run: a fresh clone of the release
 commit, an empty build folder and ``make signoff SIGNOFF_ARGS=--release``.
 From release 1.2 that run signs off both levels, release 1.1 at ``rfd``
-and the metal fix at ``rfd_eco``.
+and the metal fix at ``rfd_eco``, and from release 2.0 three levels, with
+the four-lane derivative at ``rfd4``.
 The run's record in ``runs/`` gives its figures. The repository carries no
 tags, so this list is the record of which commit each release is.
 
@@ -45,6 +46,16 @@ Release   Commit  Run     What changed
                           both Liberty models and all four SDCs differ.
                           Release 1.1 is still signed off at ``rfd`` in
                           the same run.
+2.0       8c1206b R25     The four-lane derivative ``rfd4``: the frozen
+                          RTL with ``LANES`` = 4, at an outline of its
+                          own (264.600 x 132.300 um, Design
+                          Specification, section 9.2), decoding one tile
+                          per cycle. The views are in ``handoff/rfd4/``,
+                          with the ports and pin order of release 1.1 at
+                          other positions (Integration Notes, section 7).
+                          It has no ERROR register. Releases 1.1 and 1.2
+                          are signed off again at ``rfd`` and ``rfd_eco``
+                          in the same run.
 ========= ======= ======= ==============================================
 
 Release 1.0's abstract, as the layout tool wrote it, obstructs the whole die
