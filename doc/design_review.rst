@@ -25,7 +25,7 @@ estimate and outline (DR-21 to DR-25).
 Covering tests are named by their testbench run. The states of DR-1 to
 DR-17 are those of the runs on commit dc0ef94 and later, and those of
 DR-18 to DR-20 are those of the release run R18 of release 1.2, and those
-of DR-21 to DR-25 are those of the runs R19 to R24 of ``rfd4``. The
+of DR-21 to DR-25 are those of the runs R19 to R25 of ``rfd4``. The
 following table gives each fault and its state.
 
 .. list-table::
@@ -338,4 +338,4 @@ following table gives each fault and its state.
        locked limits as a goal on the die area before release 2.0.
      - The outline's derivation from R19 (Design Specification, section
        9.2), and the die-area goal in the release run.
-     - Outline derived from R19 and kept through closure. Open until it joins the locked limits
+     - Closed in R25: the outline derived from R19 was kept through closure, and the locked die-area goal of at most 35,006.6 um\ :sup:`2` passed in the release run (35,006.58 um\ :sup:`2`)
