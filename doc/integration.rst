@@ -876,7 +876,9 @@ netlist and SPEF, which are built only and handed over from the release
 run. The pin-order file written from the derivative's RTL equals
 ``flow/pin_order.cfg``, which its layout was placed with, so the three
 releases share it. Sign-off's rebuilt check compares each committed view
-of release 2.0, and the pin-order file, with the one just built.
+of release 2.0, and the pin-order file, with the one just built; in the
+release run R25, from a clean checkout of the release commit, each of the
+eight was equal.
 
 All three releases are the cell ``recifo_rfd``. A chip that holds one
 release in some cores and another in the others must give one of them
