@@ -108,7 +108,8 @@ offer more than the lanes take, the surplus backs up as follows.
    released requests into tiles, and accepted requests wait in the
    16-entry request queue.
 #. ``req_ready`` falls when the request queue is full, and rises again as
-   requests leave it.
+   requests leave it. With the head of the queue held, the block accepts 18
+   requests, the held one included, before ``req_ready`` falls.
 
 The MC therefore sees the difference only as flow control, through
 ``req_ready`` and through cycles without ``win_valid``. An aligned request
@@ -202,8 +203,9 @@ Unchanged    Ring side                       Core configuration and
 
 A ``core_rst_n`` pulse of any length, one edge included, resets the whole
 block, because the four outputs in the table stay masked until the
-three-stage reset pipeline has reached every unit. Watermark broadcasts
-before the block is out of reset are lost.
+three-stage reset pipeline has reached every unit. With H the first edge
+that samples ``core_rst_n`` high, a watermark broadcast sampled at edge H+2
+or earlier is lost, and one sampled at H+3 or later is kept.
 
 After every core reset, ``req_ready`` stays 0 until a commit has completed,
 so the reset sequence of the core must include a commit. A handshake that is
@@ -211,7 +213,9 @@ still waiting for the core's acknowledge when the core leaves reset loads
 the holding copy and serves as that commit, so a commit sent while the core
 is in reset completes after the reset. A handshake that completed before or
 during the reset loads nothing after it, even though STATUS then reads 0,
-and another commit must follow.
+and another commit must follow. A core reset between the core's acknowledge
+and the end of the handshake may load the holding copy once more after the
+reset, with the same values, or load nothing.
 
 ``ring_rst_n`` must reset the ring master together with every node, so that
 a packet cut by the reset is dropped and the master starts again with a

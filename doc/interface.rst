@@ -76,7 +76,8 @@ The window port uses a valid and ready handshake. A window is transferred at
 a rising edge where ``win_valid`` and ``win_ready`` are both 1.
 ``win_data``, ``win_tag``, ``win_last`` and ``win_err`` hold their values
 while ``win_valid`` is 0, and while ``win_valid`` is 1 and ``win_ready`` is
-0.
+0, except from the cycle after the first edge that samples ``core_rst_n``
+low until the block is out of reset (section 6.1), when they may change.
 
 ============== ===== ===== =================================================
 Port           Dir   Width Description
@@ -273,10 +274,11 @@ released holds every later request.
 A broadcast on the pins in cycle n can release a request whose first read
 address is on ``axi_araddr`` in cycle n + 4 at the earliest. The testbench
 holds the block to this bound: the first read of every request must follow
-a cycle, at least 4 cycles earlier and after the request was accepted, in
-which the broadcasts seen on the pins satisfied the rule. A satisfied
-request at the head of the queue is released within 8 cycles when reads can
-be issued.
+a cycle, at least 4 cycles earlier and later than the cycle in which the
+request was accepted, in which the broadcasts seen on the pins satisfied
+the rule. With ``axi_arready`` at 1 and no earlier request left, the first
+read address of a request is on ``axi_araddr`` at most 8 cycles after the
+broadcast that satisfies it, and at most 10 cycles after its acceptance.
 
 Each source core repeats the values of its 16 slots in rotation whenever it
 has no new update, so the table is rebuilt within 16 cycles of a core reset.
@@ -418,7 +420,10 @@ Address Name           Width Description
                              (READ_ERROR): a read has returned SLVERR or
                              DECERR since the last core reset
 0x0F    STATUS         2     Read only. Bit 0: a commit handshake is in
-                             progress. Bit 1: a further commit is pending
+                             progress. Bit 1: a further commit is pending.
+                             STATUS reads 2 for one ``ring_clk`` cycle
+                             when a handshake completes with a commit
+                             pending
 ======= ============== ===== ==============================================
 
 Other addresses read as 0 and ignore writes.
@@ -569,14 +574,17 @@ any length, one edge included. The block then starts with an
 empty request queue, no read outstanding, an empty window buffer, a
 watermark table with no valid entry, the ERROR flag cleared (section 5.4)
 and no valid configuration, so ``req_ready`` stays 0 until a commit
-completes. Watermark broadcasts before
-the block is out of reset are lost.
+completes. With H the first edge that samples ``core_rst_n`` high (section
+5.4), a watermark broadcast sampled at edge H+2 or earlier is lost, and one
+sampled at H+3 or later is kept.
 
 A core reset alone leaves the ring side unchanged. Every core reset must be
 followed by a commit. A handshake that is still waiting for the core's
 acknowledge when the core leaves reset loads the holding copy and serves as
 that commit. One that completed before or during the reset loads nothing
-after it, even though STATUS then reads 0.
+after it, even though STATUS then reads 0. A core reset between the core's
+acknowledge and the end of the handshake may load the holding copy once
+more after the reset, with the same values, or load nothing.
 
 6.2 Ring reset
 --------------
