@@ -472,8 +472,11 @@ fail once on a bad input, and a script that cannot run fails. From release
      - SLVT cells at most 28 % of all cells in the final netlist.
      - ``make signoff``
    * - Register-file report
-     - Area, SLVT count and worst slack of the register file, on its read
-       paths and its write paths separately.
+     - Area, cell and SLVT count of the register file, its entries, write
+       side and four read ports, and its worst slack at SS and FF on the
+       write paths and on the read paths from the entries and from the
+       read-address register, separately. Fails when a read start is
+       neither an entry nor the read-address register.
      - ``make signoff``
    * - Worst-case throughput test
      - Read beats per 1,000 cycles under unaligned bi-predicted requests
