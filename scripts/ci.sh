@@ -32,7 +32,10 @@ step model-test model-test
 # layouts, which use 8 threads, and so do the patched testbench of release
 # 1.2 on the patched RTL, the frozen testbench on the four-lane RTL and the
 # worst-case throughput runs. A synthesis netlist's equivalence check starts
-# as soon as the netlist exists. The layouts run one after the other.
+# as soon as the netlist exists. The layouts run one after the other. The
+# flow check of each level, four sessions of one thread, starts as soon as
+# its layout is routed: release 1.1's and release 1.2's beside the next
+# layout, rfd4's with the checks below.
 step eco-src eco-src
 step rfd4-src rfd4-src
 step bench-ci bench-ci &
@@ -47,18 +50,22 @@ step eco-synth eco-synth
 step rfd4-synth rfd4-synth
 step rfd4-equivalence-synth rfd4-equivalence-synth &
 step layout finish
-step eco-layout eco-layout
-step rfd4-layout rfd4-eco
-wait
-
-# Checks of the routed layout, side by side. The committed abstract is held
-# against this layout, the access check must fail on faulty abstracts, and
-# the top-level trial routes and powers the committed abstract. For rfd4 the
-# abstract is also written from its routed layout and checked, and the
-# negative test runs on that one.
 for check in func-slow func-fast shift-slow shift-fast; do
   step flow-check-$check flow-check-$check &
 done
+step eco-layout eco-layout
+step eco-flow-check eco-flow-check &
+step rfd4-layout rfd4-eco
+wait
+
+# Checks of the routed layouts, side by side. The flow check, which holds
+# slack, router violations, unrouted nets, unconstrained endpoints, unmatched
+# constraints, macros and supplies to the rules, runs at every level: here
+# for rfd4, above for releases 1.1 and 1.2. The committed abstract is
+# held against release 1.1's layout, the access check must fail on faulty
+# abstracts, and the top-level trial routes and powers the committed
+# abstract. For rfd4 the abstract is also written from its routed layout and
+# checked, and the negative test runs on that one.
 step equivalence-layout equivalence-layout &
 step early early-check &
 step floorplan-check floorplan-check &
@@ -69,6 +76,7 @@ step top-trial top-trial &
 step eco-equivalence eco-equivalence &
 step eco-checks eco-checks &
 step eco-spare-negative eco-spare-check-negative &
+step rfd4-flow-check rfd4-flow-check &
 step rfd4-early rfd4-early-check &
 step rfd4-equivalence-layout rfd4-equivalence-layout &
 step rfd4-abstract rfd4-abstract-ci &
@@ -77,6 +85,9 @@ wait
 # Results
 for log in $logs/flow-check-*.log $logs/floorplan-check.log; do
   grep -E "^FAIL |^(flow_check|check_floorplan|check_spares):" "$log" | sed "s/^/$(basename "$log" .log): /"
+done
+ for level in eco rfd4; do
+  grep -E "^FAIL |^PASS (setup|hold) |^flow_check:" $logs/$level-flow-check.log | sed "s/^/$level-flow-check: /"
 done
 grep -E "^FAIL |^check_spares:|^PASS spare_used" $logs/eco-checks.log | sed "s/^/eco-checks: /" | cut -c1-200
 grep -hE "^rfd eco:" $logs/eco-layout.log
