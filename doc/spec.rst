@@ -312,10 +312,20 @@ written its last entry at t(k)+12, so two write ports do not address the same
 entry in one cycle.
 
 The entries and the write side (u_sbrf) are held in a band under the window
-buffer (section 5.3). The read selects carry the output buffer's names
-(section 2.1). The register-file report counts the area and the SLVT cells
-of u_sbrf, and times the write paths, which end in it, and the read paths,
-which pass through it to the output buffer. Section 8.3 gives its results.
+buffer (section 5.3). The read selects and the aligner's read-address adds
+carry the output buffer's names (section 2.1), so the register-file report
+(``scripts/regfile_report.tcl``) finds the read ports in the routed netlist.
+Their ends are the data inputs outside u_sbrf that the entries reach
+through logic alone: the 640 write-data inputs of the window-buffer macros
+and the output buffer's error register. Their cells are all the logic in
+the fan-in of those ends, back to the first register, and their starts are
+the registers found there: the 2,576 entry flops and the four flops of the
+read-address register ``u_disp.delay_slot``, which holds the window's first
+entry. The report fails if a start is anything else. It gives the area,
+cell count and SLVT count of u_sbrf and of the read ports, and the worst
+slack of the write paths, which end in u_sbrf, and of the read paths, from
+the entries and from the read-address register to the read ends, at SS for
+setup and at FF for hold. Section 8.3 gives its results.
 
 3.3 Aligner schedule
 --------------------
@@ -1102,15 +1112,37 @@ through the multiply by SCALE[qp mod 6] to
 ``g_lane[1].u_lane.u_dequant.coef_ac[278]``, the Q stage of section 3.1, at
 +17.9 ps. The worst hold path at FF is the scan path from
 ``u_gate.g_entry[4].entry[46]`` to the SI pin of ``u_fetch.ar_addr[28]``, at
-+9.1 ps. The register-file report of R16 gave the following worst slacks,
-with extracted wires.
++9.1 ps.
 
-=================================== =============== ===============
-Paths                               Setup, SS       Hold, FF
-=================================== =============== ===============
-Register-file writes                +77.2 ps        +11.0 ps
-Register-file reads                 +141.7 ps       +18.6 ps
-=================================== =============== ===============
+The register-file report (section 3.2) of R26 gave the following figures on
+the routed layouts of the three releases, rebuilt from their sources, with
+the parasitics of the sign-off extraction. Release 1.2 gave the figures of
+release 1.1. Slack is the worst of each group of paths.
+
+=================================== ============== ============== ==============
+Figure                              Release 1.1    Release 1.2    Release 2.0
+=================================== ============== ============== ==============
+Cells in u_sbrf                     5,855          5,855          7,924
+Cells in the read ports             7,165          7,165          7,273
+Area, u_sbrf + read ports (um2)     1,473.8 +      1,473.8 +      1,653.7 +
+                                    860.8          860.8          856.2
+SLVT cells, u_sbrf + read ports     28 + 543       28 + 543       5 + 905
+Setup at SS, writes                 +77.2 ps       +77.2 ps       +83.7 ps
+Setup at SS, reads from entries     +141.7 ps      +141.7 ps      +125.8 ps
+Setup at SS, reads from address     +21.5 ps       +21.5 ps       +32.6 ps
+Hold at FF, writes                  +11.0 ps       +11.0 ps       +5.2 ps
+Hold at FF, reads from entries      +18.6 ps       +18.6 ps       +19.0 ps
+Hold at FF, reads from address      +33.9 ps       +33.9 ps       +35.7 ps
+=================================== ============== ============== ==============
+
+In release 1.1 the worst read path at SS starts at
+``u_disp.delay_slot[48]``, bit 0 of the read address, and runs through the
+adds and a 16:1 select to ``wdata_in[28]`` of ``u_obuf.g_ram[1]``. The
+worst write path at SS comes from the IDCT output register
+``g_lane[0].u_lane.u_idct.out_negative[15]``, and the worst write hold path
+at FF is the scan link into ``u_sbrf.write_lane[18]``. In release 2.0 the
+worst write hold path at FF is the scan link from entry 3 to entry 8,
+which is also the block's worst hold path (run record R25).
 
 9. Four-lane derivative
 =======================

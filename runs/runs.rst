@@ -40,7 +40,11 @@ ran ``make signoff`` of the three levels from a clean checkout of commit
 equal R18's. The release run R25 was made from a clean checkout of the
 release commit 8c1206b with the lock beside it and signed off the three
 levels with the release bars; its row gives ``rfd4``, and its ``rfd`` and
-``rfd_eco`` figures equal R18's. R19's
+``rfd_eco`` figures equal R18's. R26 rebuilt the three layouts from
+commit e6b9bf7 and ran the changed register-file report (commit 0bc49d3)
+on them, and the changed CI (commit 7e2d546) in a fresh clone; it has no
+layout figures of its own, and the report's figures that R16, R18 and R23
+also gave are unchanged. R19's
 area is the synthesized cell area. R23's is the finished layout's cell
 area less the fill cells (32,976.9 less 9,771.8 um2), and the layouts of
 R20 to R22 were not kept to measure it on that basis.
@@ -74,6 +78,7 @@ R22   Sign-off         +19.2 (2) 0          +8.8 (2)  55         0     --       
 R23   Sign-off         +22.1 (2) 0          +5.2 (2)  108        0     23,205    8556bc9
 R24   Sign-off         +22.1 (2) 0          +5.2 (2)  108        0     23,205    9429009
 R25   Release          +22.1 (2) 0          +5.2 (2)  108        0     23,205    8c1206b
+R26   Report, CI       --        --         --        --         --    --        7e2d546
 ===== ================ ========= ========== ========= ========== ===== ========= =========
 
 (1) Synthesis' own estimate at LANES = 4.
