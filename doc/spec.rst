@@ -1385,4 +1385,10 @@ and 699,618 um for release 1.2 (release run R18): 33.5 % more than
 release 1.1 for 18.6 % more die. The floorplan picture shows the cells
 of lane 1 in three separate pieces and those of lane 3 around lane 2. Wire
 length is the first place to recover power in a later layout of the
-derivative. Its cause has not been studied.
+derivative. Run record R27 studies the lanes of this layout: lanes 0 and
+1 are cut at the parse unit, which the lane band holds under the tile
+buffer, lane 1 again inside its unpack unit and lane 2 between unpack and
+dequantize, and lane 3 is whole. The connections between the pieces add
+up to 58,615 um, 6.3 % of the wire, which bounds what whole lanes could
+save; each lane's writes spread over the whole register-file band
+wherever it lies.

@@ -44,7 +44,9 @@ levels with the release bars; its row gives ``rfd4``, and its ``rfd`` and
 commit e6b9bf7 and ran the changed register-file report (commit 0bc49d3)
 on them, and the changed CI (commit 7e2d546) in a fresh clone; it has no
 layout figures of its own, and the report's figures that R16, R18 and R23
-also gave are unchanged. R19's
+also gave are unchanged. R27 tested CI with the limits of ``rfd4b`` added
+(commit edf5563) and studied the lanes and the IR drop of ``rfd4``'s
+layout as R26 had rebuilt it; it has no layout figures of its own. R19's
 area is the synthesized cell area. R23's is the finished layout's cell
 area less the fill cells (32,976.9 less 9,771.8 um2), and the layouts of
 R20 to R22 were not kept to measure it on that basis.
@@ -79,6 +81,7 @@ R23   Sign-off         +22.1 (2) 0          +5.2 (2)  108        0     23,205   
 R24   Sign-off         +22.1 (2) 0          +5.2 (2)  108        0     23,205    9429009
 R25   Release          +22.1 (2) 0          +5.2 (2)  108        0     23,205    8c1206b
 R26   Report, CI       --        --         --        --         --    --        7e2d546
+R27   Study, CI        --        --         --        --         --    --        edf5563
 ===== ================ ========= ========== ========= ========== ===== ========= =========
 
 (1) Synthesis' own estimate at LANES = 4.
