@@ -104,6 +104,23 @@ What the figures show:
 - At release 1.1 the two whole lanes used 5.67 and 6.02 um of wire a cell
   and the cut one 7.07 um, as lanes 0 and 1 of release 2.0 do.
 
+Room for whole lanes
+====================
+
+The cell areas of ``rfd4``'s placed layout (``3_place.def`` of the same
+build, summed by unit name) bound where lane regions can go. Each lane
+holds 2,193 um2 of cells outside its parse unit (unpack 620, dequantize
+412, transform 1,140, the rest 20) and 575 um2 in it. At 60 % density the
+four lanes' bodies need 14,629 um2 and the band of parse units 3,834 um2,
+together 60 % of the core's 30,690 um2 outside the macros. The south of
+the core below a strip of 9 um under the register-file band (y 1.08 to
+56.7 um) holds 13,176 um2 beside the band of parse units, 1,453 um2 less
+than the bodies need. So at least one lane's region has to reach into the
+west column (x 1 to 30 um, above y 56.7 um) or the east column, where the
+gate, fetch and watermark logic (3,076 um2) sits next to the AXI and
+watermark pins. The rest of the cells (7,693 um2, the register file's
+1,662 um2 in its band at 45 %) then fill the remaining 12,227 um2 at 63 %.
+
 IR drop of release 2.0
 ======================
 
