@@ -133,3 +133,12 @@ mV, worst at ``u_obuf.g_ram[6]``, at (108.454, 111.120) um, with
 layer in this run: the group's reports give the drop at each instance's
 supply pin and the current in each piece of the grid, not the voltage of
 each layer.
+
+Pipeline model at four credits
+==============================
+
+``model/murphi/run.sh`` now checks the RTL's schedule (register-file write
+at c9+j, aligner read at c13) with four credits and four buffer entries in
+place of two. ``make model`` (rumur 2025.02.02 from Debian's packages, four
+threads) passed every model and caught every seeded fault:
+"PASS pipeline_spare_cycle: 13232128 states, 604 s" and "0 failed".

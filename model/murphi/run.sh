@@ -61,12 +61,10 @@ if [ "$mode" = models ] || [ "$mode" = all ]; then
   check pipeline pipeline.m pass ""
   check pipeline_lanes2 pipeline.m pass "s/^  LANES:          4;/  LANES:          2;/"
 
-  # Lane and aligner both one cycle later. Two credits instead of four keep
-  # the run under five minutes, which leaves out runs of more than two
-  # windows in flight.
+  # Lane and aligner both one cycle later, the RTL's schedule, with the
+  # RTL's four credits and four buffer entries (about ten minutes).
   check pipeline_spare_cycle pipeline.m pass \
-    "s/^  WRITE_FIRST:    8;/  WRITE_FIRST:    9;/; s/^  ALIGN_AGE:      12;/  ALIGN_AGE:      13;/;
-     s/^  BUFFER:         4;/  BUFFER:         2;/; s/^  CREDITS:        4;/  CREDITS:        2;/"
+    "s/^  WRITE_FIRST:    8;/  WRITE_FIRST:    9;/; s/^  ALIGN_AGE:      12;/  ALIGN_AGE:      13;/"
 fi
 
 # ============================================================================
